@@ -83,6 +83,10 @@ step, modulo ``2^21`` in each component, so the result does not depend on the
 order in which updates reach the banks. A beat with ``pair_mask`` ``00`` makes
 no update. An empty pair stream is one such beat with ``pair_last``.
 
+Exclusion lists must be symmetric, because a pair is sent once and is
+checked against its first particle's list only. A load that leaves out a
+particle keeps that particle's position from the previous load.
+
 The step time runs from the first cycle of compute to the first cycle with
 ``force_valid`` high. For the workload in the specification it is at most
 448 cycles.
@@ -96,19 +100,19 @@ with an ERROR response and changes nothing. Accesses to core state go
 through the clock-domain crossing and take wait states. An ERROR response
 is two cycles long, as AHB-Lite requires.
 
-===============  ============  ======  ==============================================
-address          name          access  contents
-===============  ============  ======  ==============================================
-``0x0000``       ``ID``        R       ``0x42495501``
-``0x0004``       ``STATUS``    R/W1C   flags and phase, below
-``0x0008``       ``WORD_COUNT`` R/W    bits 8:0, words walked per step (0 to 256)
-``0x0100+4t``    ``BOND[t]``   R/W     bits 15:0 ``k``, bits 27:16 ``r0``, t = 0 to 15
-``0x0200+4t``    ``ANGLE[t]``  R/W     bits 15:0 ``kt``, t = 0 to 15
-``0x1000+8n``    ``TOPO[n]``   R/W     topology word n, low half
-``0x1004+8n``    ``TOPO[n]``   R/W     topology word n, high half
-``0x2000+8n``    ``EXCL[n]``   R/W     exclusion entry n, low half
-``0x2004+8n``    ``EXCL[n]``   R/W     exclusion entry n, high half
-===============  ============  ======  ==============================================
+=============  ==============  ======  ==============================================
+address        name            access  contents
+=============  ==============  ======  ==============================================
+``0x0000``     ``ID``          R       ``0x42495501``
+``0x0004``     ``STATUS``      R/W1C   flags and phase, below
+``0x0008``     ``WORD_COUNT``  R/W     bits 8:0, words walked per step (0 to 256)
+``0x0100+4t``  ``BOND[t]``     R/W     bits 15:0 ``k``, bits 27:16 ``r0``, t = 0 to 15
+``0x0200+4t``  ``ANGLE[t]``    R/W     bits 15:0 ``kt``, t = 0 to 15
+``0x1000+8n``  ``TOPO[n]``     R/W     topology word n, low half
+``0x1004+8n``  ``TOPO[n]``     R/W     topology word n, high half
+``0x2000+8n``  ``EXCL[n]``     R/W     exclusion entry n, low half
+``0x2004+8n``  ``EXCL[n]``     R/W     exclusion entry n, high half
+=============  ==============  ======  ==============================================
 
 Unused bits read as zero and are ignored on writes. ``WORD_COUNT``, ``BOND``
 and ``ANGLE`` reset to zero with the core domain. Table contents are not
@@ -133,8 +137,16 @@ A flag that is set in the same cycle as a write of one to its bit stays set.
 Rules for core state:
 
 * An access to ``WORD_COUNT``, ``BOND``, ``ANGLE``, ``TOPO`` or ``EXCL`` ends
-  with ERROR and changes nothing while a step computes or while the core
-  domain is in reset.
+  with ERROR and changes nothing while a step is pending or computes (from
+  the ``pos_last`` transfer until compute ends, which is exactly while a step
+  holds ``pos_ready`` low) or while the core domain is in reset. The core half
+  of the crossing judges and performs an access in one ``core_clk`` cycle, so
+  an access is never split by a compute start.
+* Until ``STATUS.CORE_RESET`` reads 0 after a core reset, the fabric treats
+  the core domain as in reset.
+* A table write that is waiting on the crossing when a core reset begins ends
+  with ERROR. The entry then holds either its old or its new contents, so you
+  must write it again.
 * A write of more than 256 to ``WORD_COUNT`` ends with ERROR and changes
   nothing. A new ``WORD_COUNT`` applies from the next compute start.
 * A table entry is written as its low half and then its high half. The low
@@ -152,15 +164,16 @@ Rules for core state:
 Resets
 ------
 
-``core_rst_n`` passes a two-flop synchronizer. Within three ``core_clk``
-cycles of its falling edge the core domain is in reset: ``pos_ready``,
+``core_rst_n`` passes a two-flop synchronizer. By the fourth rising edge of
+``core_clk`` after its falling edge the core domain is in reset: ``pos_ready``,
 ``pair_ready`` and ``force_valid`` are low, and a step in progress is
 abandoned. A transfer taken in those cycles is discarded with the step.
 After ``core_rst_n`` rises the block clears the four accumulator banks
 (64 cycles) and then raises ``pos_ready``.
 
-``ahb_hresetn`` is the fabric domain's synchronous reset. While it is low,
-``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. The slave takes the first
+``ahb_hresetn`` is the fabric domain's synchronous reset. From the first
+``fab_clk`` edge at which it is low, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY. The slave takes the first
 address phase after ``ahb_hresetn`` rises.
 
 A reset of either domain clears both halves of the configuration crossing

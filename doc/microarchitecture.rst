@@ -31,7 +31,7 @@ Package ``biu_pkg``
    localparam int DIFF_W = 12;       // saturated difference component
    localparam int FORCE_W = 21;      // accumulator and update component
    localparam int PAIR_W = 16;       // pair force component
-   localparam int LANE_FIFO_DEPTH = 8;
+   localparam int LANE_FIFO_DEPTH = 16;
 
    typedef struct packed {
      logic                  valid;
@@ -194,7 +194,9 @@ the ports do, unless stated.
    one cycle later hands the word and the three positions to lane
    ``n mod BONDED_LANES`` for word ``n``. It keeps a count of words issued and
    not yet taken from a lane's output, and issues only while the count is
-   below ``BONDED_LANES * LANE_FIFO_DEPTH``. ``walk_done`` rises once every
+   below ``BONDED_LANES * LANE_FIFO_DEPTH``. The count includes words inside
+   the lane pipelines, so a full walk rate needs a lane latency of at most
+   ``2 * LANE_FIFO_DEPTH - 4`` cycles (28 with a depth of 16). ``walk_done`` rises once every
    word has been handed over and stays high until the next
    ``compute_start``. With ``word_count`` 0, ``walk_done`` rises in the
    cycle after ``compute_start``.
@@ -267,20 +269,20 @@ Wrappers
 Memories
 --------
 
-===================  ===================  ====================================
-instance             macro                wiring
-===================  ===================  ====================================
-``u_pos_copy_a``     ``fakeram_256x64``   intake writes, streamer reads ``i``
-``u_pos_copy_b``     ``fakeram_256x64``   intake writes, streamer reads ``j``
-``u_pos_copy_c``     ``fakeram_256x64``   intake writes, streamer reads ``k``
-``u_topo_table``     ``fakeram_256x64``   configuration, streamer reads
-``u_excl_list``      ``fakeram_256x64``   configuration, pair intake reads
-``u_acc_bank0..3``   ``fakeregfile_64x64`` one per ``biu_acc_bank``
-===================  ===================  ====================================
+===================  =====================  ====================================
+instance             macro                  wiring
+===================  =====================  ====================================
+``u_pos_copy_a``     ``fakeram_256x64``     intake writes, streamer reads ``i``
+``u_pos_copy_b``     ``fakeram_256x64``     intake writes, streamer reads ``j``
+``u_pos_copy_c``     ``fakeram_256x64``     intake writes, streamer reads ``k``
+``u_topo_table``     ``fakeram_256x64``     configuration, streamer reads
+``u_excl_list``      ``fakeram_256x64``     configuration, pair intake reads
+``u_acc_bank0..3``   ``fakeregfile_64x64``  one per ``biu_acc_bank``
+===================  =====================  ====================================
 
 The macro instance names above are the hierarchical names of the wrapper
 instances, and the wrapper's own macro instance is ``u_macro``.
 
 Simulation models of both macros are in ``sim/``: a plain write, and a read
 during a write to the same address returns the old word. A read with ``ce``
-low leaves ``rd_out`` unchanged. No unit relies on a macro holding its output.
+low (``ren_in`` low on the regfile) leaves the output unchanged. No unit relies on a macro holding its output.

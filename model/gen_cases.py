@@ -152,22 +152,19 @@ def workload():
     for n in range(PARTICLES):
         case.excl[n] = model.exclusion_entry([(n + offset) % PARTICLES for offset in (-2, -1, 1, 2)])
 
-    # Spread second particles over the banks after the first one's. A few
-    # pairs are chain neighbours, as a pair list within the cutoff has them.
+    # Spread second particles over the two banks after the first one's.
+    # No pair is excluded, so every one of the 512 pair forces makes updates.
     sent = set()
     pairs = []
     for first in range(PARTICLES):
         seconds = []
         for slot, offset in enumerate((1, 2)):
             bank = (first + offset) % 4
-            if rng.random() < 0.125:
-                second = (first + offset) % PARTICLES
-            else:
-                while True:
-                    second = 4 * rng.randrange(64) + bank
-                    chain_gap = min((second - first) % PARTICLES, (first - second) % PARTICLES)
-                    if chain_gap > 2 and frozenset((first, second)) not in sent:
-                        break
+            while True:
+                second = 4 * rng.randrange(64) + bank
+                chain_gap = min((second - first) % PARTICLES, (first - second) % PARTICLES)
+                if chain_gap > 2 and frozenset((first, second)) not in sent:
+                    break
             sent.add(frozenset((first, second)))
             seconds.append(second)
         pairs.append((first, seconds[0], seconds[1]))

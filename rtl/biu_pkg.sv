@@ -7,7 +7,7 @@ package biu_pkg;
   localparam int DIFF_W = 12;
   localparam int FORCE_W = 21;
   localparam int PAIR_W = 16;
-  localparam int LANE_FIFO_DEPTH = 8;
+  localparam int LANE_FIFO_DEPTH = 16;
   localparam int BANKS = 4;
   localparam int BANK_ENTRIES = 64;
 
