@@ -4,7 +4,7 @@ module biu
   import biu_pkg::*;
 #(
   // Number of bonded lanes, 1 or 2
-  parameter int BONDED_LANES = 2
+  parameter int BONDED_LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -1,0 +1,12 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off on the full design. The
+records beside this file give the cause and fix of each run that decided
+something.
+
+=====  ==========  ===============  ========  ========  ========  ========  =====  ============  ===============================
+run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC    area um2      record
+=====  ==========  ===============  ========  ========  ========  ========  =====  ============  ===============================
+01     635aa36     synthesis        n/a       n/a       n/a       n/a       n/a    29,483        r01_trial_synthesis.rst
+=====  ==========  ===============  ========  ========  ========  ========  =====  ============  ===============================
