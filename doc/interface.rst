@@ -96,9 +96,11 @@ Registers
 
 The slave takes 32-bit accesses (``ahb_hsize`` = ``010``) at word-aligned
 addresses. Any other size, an unaligned address or an unmapped address ends
-with an ERROR response and changes nothing. Accesses to core state go
-through the clock-domain crossing and take wait states. An ERROR response
-is two cycles long, as AHB-Lite requires.
+with an ERROR response and changes nothing, except that a table write also
+empties the staging register (below). An ERROR response is two cycles long,
+as AHB-Lite requires. IDLE and BUSY transfers get an OKAY response with no
+wait state. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored.
+The slave has one access outstanding at a time.
 
 =============  ==============  ======  ==============================================
 address        name            access  contents
@@ -114,9 +116,25 @@ address        name            access  contents
 ``0x2004+8n``  ``EXCL[n]``     R/W     exclusion entry n, high half
 =============  ==============  ======  ==============================================
 
-Unused bits read as zero and are ignored on writes. ``WORD_COUNT``, ``BOND``
-and ``ANGLE`` reset to zero with the core domain. Table contents are not
-reset.
+Unused bits read as zero and are ignored on writes. A write to ``ID`` ends
+with ERROR. ``WORD_COUNT``, ``BOND`` and ``ANGLE`` reset to zero with the core
+domain. Table contents are not reset.
+
+Accesses to core state (every register but ``ID``) go through the
+clock-domain crossing and take wait states. At 400 MHz and 1 GHz you see the
+following, where the larger figures occur when a synchronizer resolves late:
+
+==================================================  ===========
+access                                              wait states
+==================================================  ===========
+IDLE or BUSY, ``ID`` read, ``STATUS`` read during   0
+a core reset
+ERROR decided by the slave (size, alignment,        1
+address, ``ID`` write, core reset)
+register access or table write, OKAY                5 or 6
+table read, OKAY                                    5 to 7
+access to core state ending with ERROR otherwise    6 or 7
+==================================================  ===========
 
 ``STATUS`` bits:
 
@@ -133,6 +151,8 @@ bit    name             access  meaning
 =====  ===============  ======  ===================================================
 
 A flag that is set in the same cycle as a write of one to its bit stays set.
+A ``STATUS`` read that meets a flag being set may or may not show it, and the
+next read does.
 
 Rules for core state:
 
@@ -148,13 +168,16 @@ Rules for core state:
   with ERROR. The entry then holds either its old or its new contents, so you
   must write it again.
 * A write of more than 256 to ``WORD_COUNT`` ends with ERROR and changes
-  nothing. A new ``WORD_COUNT`` applies from the next compute start.
+  nothing. The whole 32-bit value counts, so ``0x00001000`` is refused. A new
+  ``WORD_COUNT`` applies from the next compute start.
 * A table entry is written as its low half and then its high half. The low
   half is held in a staging register together with the entry's table and
-  index. A high-half write commits both halves only when the staging register
-  is valid and holds the same table and index, and ends with ERROR otherwise.
-  The staging register is emptied by a commit, by any table write that ends
-  with ERROR, and by either reset. A read does not change it.
+  index. A high-half write commits both halves in one write only when the
+  staging register is valid and holds the same table and index, and ends with
+  ERROR otherwise. The staging register is emptied by a commit, by any table
+  write that ends with ERROR (including one of the wrong size or alignment
+  and one refused during a step), and by either reset. A read does not change
+  it, and a second low-half write replaces it.
 * A read of a table half reads the table itself.
 * ``STATUS`` reads are always served. While the core domain is in reset, a
   ``STATUS`` read ends with OKAY and reads ``0x00000100``, and that includes a
@@ -173,14 +196,17 @@ After ``core_rst_n`` rises the block clears the four accumulator banks
 
 ``ahb_hresetn`` is the fabric domain's synchronous reset. From the first
 ``fab_clk`` edge at which it is low, ``ahb_hreadyout`` is high and
-``ahb_hresp`` is OKAY. The slave takes the first
-address phase after ``ahb_hresetn`` rises.
+``ahb_hresp`` is OKAY. The slave takes the first address phase after
+``ahb_hresetn`` rises.
 
 A reset of either domain clears both halves of the configuration crossing
 and the staging register. A fabric reset alone leaves the core domain, its
-registers, the tables and any step in progress untouched. A core reset alone
-leaves the fabric domain running: an access waiting on the crossing ends at
-once (a ``STATUS`` read with OKAY, anything else with ERROR).
+registers, the tables and any step in progress untouched. An access that it
+interrupts ends without a response, and its write may or may not have taken
+effect. A committing high-half write writes both halves or neither. A core
+reset alone leaves the fabric domain running: an access waiting on the
+crossing ends at once (a ``STATUS`` read with OKAY, anything else with
+ERROR).
 
 ===============  ==================================================
 reset            minimum low time
@@ -188,3 +214,8 @@ reset            minimum low time
 ``core_rst_n``   16 ``core_clk`` cycles and 4 ``fab_clk`` cycles
 ``ahb_hresetn``  4 ``fab_clk`` cycles and 16 ``core_clk`` cycles
 ===============  ==================================================
+
+Within these times each domain's reset reaches the other one and is
+answered, so the first access after ``ahb_hresetn`` rises has the usual wait
+states. A shorter fabric reset still clears the crossing, but the first
+access to core state after it can take up to five more wait states.

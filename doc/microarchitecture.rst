@@ -91,9 +91,13 @@ digit    code
 -2       ``110``
 =======  ==========
 
-A constant multiplier forms its partial products directly from these codes,
-so the lanes have no Booth encoder. A read of a type register decodes the
-digits back to the binary value.
+Digit ``n`` occupies bits ``3n+2:3n`` of a code word. ``biu_config`` exports
+the code words as packed arrays indexed by type: ``bond_k[15:0][26:0]``,
+``bond_r0[15:0][20:0]`` and ``angle_kt[15:0][26:0]``, so ``bond_k[t][2:0]`` is
+digit 0 of ``k`` for bond type ``t``. A constant multiplier forms its partial
+products directly from these codes, so the lanes have no Booth encoder. A read
+of a type register decodes the digits back to the binary value. After a core
+reset every code is zero.
 
 Arithmetic
 ----------
@@ -204,7 +208,8 @@ the ports do, unless stated.
 ``biu_bond_lane``
    Input ``in_valid``, ``in_word[63:0]``, ``in_pos_i/j/k[47:0]`` (x, y, z in
    16-bit fields), never valid in two consecutive cycles, and the Booth type
-   tables ``bond_k[16][26:0]``, ``bond_r0[16][20:0]`` and ``angle_kt[16][26:0]``.
+   tables ``bond_k[15:0][26:0]``, ``bond_r0[15:0][20:0]`` and
+   ``angle_kt[15:0][26:0]``.
    Output ``out_valid``, ``out_i``, ``out_j``, ``out_k`` (``update_t``),
    ``out_ready``, from an output FIFO of ``LANE_FIFO_DEPTH`` words, and the
    one-cycle pulses ``flag_overflow`` and ``flag_zero``. ``busy`` is high
@@ -251,10 +256,8 @@ the ports do, unless stated.
 ``biu_ahb_slave``, ``biu_config_cdc``, ``biu_config``
    The AHB-Lite slave on ``fab_clk``, the request and acknowledge toggle
    crossing, and the core-side registers (type constants, word count, status
-   flags, table access). The register map is in the interface description.
-   ``biu_config`` reaches the topology table and the exclusion list only
-   while not computing, through the same macro ports as the streamer and the
-   pair intake (muxed in ``biu``).
+   flags, table access). They are described under the configuration path
+   below, and the register map is in the interface description.
 
 Wrappers
    ``biu_sram_sp`` wraps ``fakeram_256x64`` (``clk``, ``ce``, ``we``,
@@ -265,6 +268,231 @@ Wrappers
    ``biu_clock_gate`` wraps ``ICGx1_ASAP7_75t_R`` (``clk``, ``enable``,
    ``test_enable``, ``gated_clk``). ``biu_sync`` is a two-flop synchronizer
    (``clk``, ``d``, ``q``).
+
+Configuration path
+------------------
+
+An AHB-Lite access passes three units. ``biu_ahb_slave`` decodes each
+transfer on ``fab_clk`` and answers by itself everything that needs no core
+state: ``ID`` reads, IDLE and BUSY transfers, every ERROR of size, alignment
+or address, and every access while the core domain is in reset. Each other
+access becomes one request through ``biu_config_cdc``, which carries one
+request and one response at a time. ``biu_config`` performs the request in
+the core domain, holds the registers and drives the table ports.
+
+Slave
+~~~~~
+
+The slave takes an address phase when ``ahb_hready``, ``ahb_hsel`` and
+``ahb_htrans[1]`` are high and its own data phase is over.
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` come from flops, and
+``ahb_hreadyout`` resets high. An access to core state spends its first data
+phase cycle waiting, so that ``ahb_hwdata`` is valid, and launches the request
+at the end of that cycle or of the first later cycle with ``link_up``. A table
+write of the wrong size or alignment is sent across as an illegal request,
+because it must empty the staging register. ``req_addr`` is ``ahb_haddr[13:2]``.
+``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock`` and ``ahb_htrans[0]`` are
+not used.
+
+=================  ===  =====  ==============================================
+port               dir  width  function
+=================  ===  =====  ==============================================
+``clk``            in   1      ``fab_clk``
+``reset``          in   1      ``fab_reset``
+``ahb_hsel``       in   1      as at the block's ports, with ``ahb_haddr``,
+                               ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+                               ``ahb_hready`` and ``ahb_hwdata``
+``ahb_hreadyout``  out  1      as at the block's ports, with ``ahb_hresp``
+                               and ``ahb_hrdata``
+``req_valid``      out  1      launch the request in this cycle
+``req_write``      out  1      write
+``req_illegal``    out  1      table write of the wrong size or alignment
+``req_addr``       out  12     word address
+``req_wdata``      out  32     ``ahb_hwdata``
+``link_up``        in   1      the crossing can take a request
+``core_in_reset``  in   1      the core domain is in reset, seen from the
+                               fabric
+``rsp_valid``      in   1      the response has arrived
+``rsp_error``      in   1      the response is ERROR
+``rsp_rdata``      in   32     read data of the response
+=================  ===  =====  ==============================================
+
+Crossing
+~~~~~~~~
+
+``biu_config_cdc`` has a fabric half on ``fab_clk`` and a core half on
+``core_clk``. Six signals cross, each through a ``biu_sync``: the request
+toggle, the reset notice and the reply of the fabric half, and the
+acknowledge toggle, the reset notice and the reply of the core half. The
+holding registers cross without a synchronizer. They have no reset.
+
+==========================  ===  =====  =========================================
+port                        dir  width  function
+==========================  ===  =====  =========================================
+``fab_clk``, ``fab_reset``  in   1      fabric clock and reset
+``fab_req_valid``           in   1      launch, from the slave's ``req_valid``
+``fab_req_write``           in   1      request payload, loaded on a launch,
+``fab_req_illegal``                     from the slave
+``fab_req_addr``                   12
+``fab_req_wdata``                  32
+``fab_link_up``             out  1      the fabric half is linked
+``fab_core_reset``          out  1      the core notice or the fabric reply is
+                                        high
+``fab_rsp_valid``           out  1      a response has arrived
+``fab_rsp_error``           out  1      response payload, the core half's
+``fab_rsp_rdata``           out  32     holding registers
+``core_clk``,               in   1      core clock and reset
+``core_reset``
+``core_link_down``          out  1      the core half is not linked
+``core_req_valid``          out  1      a request for ``biu_config``, one cycle
+``core_req_write``          out  1      request payload, captured in the core
+``core_req_illegal``        out  1      domain, stable until the next request
+``core_req_addr``           out  12
+``core_req_wdata``          out  32
+``core_rsp_valid``          in   1      the response, from ``biu_config``
+``core_rsp_error``          in   1
+``core_rsp_rdata``          in   32
+==========================  ===  =====  =========================================
+
+An access runs as follows.
+
+1. The fabric half loads the request holding registers (46 bits) and inverts
+   ``req_toggle`` on the same ``fab_clk`` edge.
+2. The core half compares the synchronized toggle with ``req_seen``. On the
+   edge after they differ it captures the holding registers into its own
+   flops, updates ``req_seen`` and raises ``core_req_valid`` for one cycle.
+3. ``biu_config`` raises ``rsp_valid`` in that cycle, or in the next one for
+   a table read. On that edge the core half loads the response holding
+   registers (33 bits) and inverts ``ack_toggle``.
+4. The fabric half compares the synchronized toggle with ``ack_seen`` and, in
+   the cycle in which they differ, hands the response to the slave and
+   updates ``ack_seen``.
+
+A holding register is sampled at least two periods of the sampling clock
+after its toggle changed. It changes only on the next launch or answer, which
+the single outstanding access keeps apart.
+
+Each reset is carried to the other half by a four-phase handshake. A half's
+notice follows this sequence, driven by its own domain's reset:
+
+============  ======  ========================================================
+state         notice  next
+============  ======  ========================================================
+``IDLE``      0       ``REQUEST`` when the own reset is high
+``REQUEST``   1       ``CLEARED`` once the other half's reply is seen. The
+                      half clears its own toggle and seen bit on this edge.
+``CLEARED``   1       ``RELEASE`` once the own reset is low
+``RELEASE``   0       once the reply is seen low, ``IDLE``, or ``REQUEST``
+                      again if a reset came during ``RELEASE``
+============  ======  ========================================================
+
+The other half answers. Its reply is the synchronized notice, registered
+once. While the synchronized notice or the reply is high, that half clears
+its own toggle and seen bit on every edge and takes nothing, so it has
+cleared before it replies. A half is linked, and may launch, take or answer,
+in ``IDLE``, or in ``RELEASE`` without a second reset, while its own reset,
+the other half's synchronized notice and its own reply are all low.
+
+These rules keep a reset of one domain from misleading the other:
+
+* A half moves its own toggle because of a reset only after the other half
+  has replied, when the other half is known to be holding. A reset never
+  shows the other half a toggle edge that it could take as a request or a
+  response.
+* A half lowers its notice at least one edge after clearing its toggle.
+  Both signals pass equal synchronizers, and the other half compares toggles
+  only from the edge after its reply falls, so it compares the settled value.
+* A new notice is raised only after the reply to the previous one has
+  fallen, so every reply answers one notice. A reset that arrives in
+  ``RELEASE`` is kept and starts a new handshake.
+* The holding registers load only on a launch or an answer, which need a
+  linked half. After a fabric reset the fabric half loads no new request
+  until the core half has replied, which means the core half is holding and
+  not sampling. After a core reset the core half answers no request until
+  the fabric half has replied and the fabric notice, if any, has fallen.
+
+The fabric half reports ``fab_core_reset`` while the core notice or its own
+reply is high. The slave then answers a waiting access and every new one by
+itself (a ``STATUS`` read with OKAY and ``0x00000100``, anything else with
+ERROR), and the fabric half withdraws the request by clearing its toggle. A
+fabric reset resets the slave, so the access in progress ends without a
+response. In both cases ``biu_config`` may already have performed the
+request.
+
+The paths from a holding register to the flops that sample it are
+qualified by a toggle, and the paths into the first stage of each
+``biu_sync`` carry a single changing bit. Both kinds need a
+``set_max_delay -datapath_only`` of one ``core_clk`` period (1.0 ns), which
+keeps them within the two sampling edges that the protocol allows.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``biu_config`` performs one request in the cycle of ``req_valid``. It judges
+the request and writes a register, the staging register or a table, or
+starts a table read, in that cycle. ``busy`` is ``loaded`` or ``computing``.
+While it is high, accesses to ``WORD_COUNT``, ``BOND``, ``ANGLE`` and the
+tables are refused, so a table port is used only in a cycle in which both are
+low. A table read returns the macro's ``rdata`` one cycle later. A
+high-half write is a single 64-bit write of the staged low half and the new
+high half. Each of the 32 type registers is written through its own
+``biu_clock_gate``, enabled by its write or by ``reset``.
+
+``biu`` must route each of ``biu_config``'s table ports to its macro whenever
+``computing`` is low, and the macro's read data to ``biu_config`` at all
+times. ``flag_overflow`` and ``flag_zero`` are the ORs of the lanes' pulses.
+
+=====================  ===  ===========  ==========================================
+port                   dir  width        function
+=====================  ===  ===========  ==========================================
+``clk``, ``reset``     in   1            ``core_clk`` and the core reset
+``scan_en``            in   1            test enable of the clock gates
+``link_down``          in   1            from ``core_link_down``, abandons a table
+                                         read and empties the staging register
+``req_valid``          in   1            request, from the core half of the
+``req_write``          in   1            crossing
+``req_illegal``        in   1
+``req_addr``           in   12
+``req_wdata``          in   32
+``rsp_valid``          out  1            response, in the cycle of ``req_valid``
+``rsp_error``          out  1            or, for a table read, one cycle later
+``rsp_rdata``          out  32
+``computing``          in   1            phase bits for ``STATUS`` and ``busy``
+``draining``           in   1
+``loaded``             in   1
+``clearing``           in   1
+``flag_overflow``      in   1            set ``OVERFLOW``
+``flag_zero``          in   1            set ``ZERO_VECTOR``
+``word_count``         out  9            ``WORD_COUNT``
+``bond_k``             out  16 x 27      Booth codes of ``k`` by bond type
+``bond_r0``            out  16 x 21      Booth codes of ``r0`` by bond type
+``angle_kt``           out  16 x 27      Booth codes of ``kt`` by angle type
+``topo_req``           out  1            topology table access, with
+``topo_we``            out  1            ``topo_addr[7:0]``, ``topo_wdata[63:0]``
+``topo_rdata``         in   64           read data one cycle after a read
+``excl_req``           out  1            exclusion list access, with
+``excl_we``            out  1            ``excl_addr[7:0]``, ``excl_wdata[63:0]``
+``excl_rdata``         in   64           read data one cycle after a read
+=====================  ===  ===========  ==========================================
+
+Latency
+~~~~~~~
+
+At 400 MHz and 1 GHz an access to core state takes five wait states. A
+synchronizer that resolves late adds one cycle of its clock, so a register
+access or a table write takes five or six and a table read five to seven.
+The unit testbench measures exactly these ranges with a synchronizer model
+that takes a change one edge late at random.
+
+=============================================  ====================================
+step                                           edges
+=============================================  ====================================
+address phase to launch                        1 ``fab_clk``, more while not linked
+launch to the end of ``core_req_valid``        4 ``core_clk``, 5 if late
+``core_req_valid`` to ``ack_toggle``           the same edge, 1 more for a table read
+``ack_toggle`` to ``fab_rsp_valid``            2 ``fab_clk``, 3 if late
+``fab_rsp_valid`` to ``ahb_hreadyout`` high    1 ``fab_clk``, 2 for ERROR
+=============================================  ====================================
 
 Memories
 --------

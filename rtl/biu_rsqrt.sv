@@ -9,12 +9,14 @@ module biu_rsqrt (
   output logic        zero
 );
 
+  logic [11:0] pair_nonzero;
+  logic [11:0] top_pair;
   logic [3:0]  exponent;
   logic [23:0] mantissa;
-  logic [5:0]  segment_q;
-  logic [9:0]  fraction_q;
-  logic [3:0]  exponent_q;
-  logic        zero_q;
+  logic [5:0]  segment;
+  logic [9:0]  fraction;
+  logic [3:0]  exponent_held;
+  logic        zero_held;
   logic [15:0] c0;
   logic [10:0] c1;
   logic [17:0] codes;
@@ -22,29 +24,38 @@ module biu_rsqrt (
   logic [3:0]  result_exponent;
   logic        result_zero;
 
-  // Find the highest non-zero bit pair
+  // Find the highest non-zero bit pair as a one-hot select
+  always_comb begin
+    for (int pair = 0; pair < 12; pair++) begin
+      pair_nonzero[pair] = |q[2*pair +: 2];
+    end
+    for (int pair = 0; pair < 12; pair++) begin
+      top_pair[pair] = pair_nonzero[pair] && !(|(pair_nonzero >> (pair + 1)));
+    end
+  end
+
+  // Shift the top pair to bits 23:22
   always_comb begin
     exponent = '0;
-    for (int pair = 1; pair < 12; pair++) begin
-      if (q[2*pair +: 2] != 2'b00) begin
+    mantissa = '0;
+    for (int pair = 0; pair < 12; pair++) begin
+      if (top_pair[pair]) begin
         exponent = 4'(pair);
+        mantissa = mantissa | (q << (22 - 2 * pair));
       end
     end
   end
 
-  // Normalize so that the top bit pair is non-zero
-  assign mantissa = q << {4'd11 - exponent, 1'b0};
-
   always_ff @(posedge normalize_clk) begin
-    segment_q <= mantissa[23:18];
-    fraction_q <= mantissa[17:8];
-    exponent_q <= exponent;
-    zero_q <= (q == '0);
+    segment <= mantissa[23:18];
+    fraction <= mantissa[17:8];
+    exponent_held <= exponent;
+    zero_held <= !(|pair_nonzero);
   end
 
   // Look up the chord of the segment
   biu_rsqrt_table u_table (
-    .segment (segment_q),
+    .segment (segment),
     .c0      (c0),
     .c1      (c1)
   );
@@ -53,7 +64,7 @@ module biu_rsqrt (
   biu_booth_encode #(
     .WIDTH (12)
   ) u_encode (
-    .value  ({2'b00, fraction_q}),
+    .value  ({2'b00, fraction}),
     .negate (1'b1),
     .codes  (codes)
   );
@@ -72,8 +83,8 @@ module biu_rsqrt (
   );
 
   always_ff @(posedge product_clk) begin
-    result_exponent <= exponent_q;
-    result_zero <= zero_q;
+    result_exponent <= exponent_held;
+    result_zero <= zero_held;
   end
 
   assign r = result_zero ? '0 : product[25:10];

@@ -76,7 +76,10 @@ module biu_scatter_xbar
   logic [2:0]            lane_repeat;
   logic [2:0]            lane_kept;
   logic [2:0][2:0]       lane_match;
+  logic [BANKS-1:0][1:0] lane_need;
   logic [2:0][2:0]       bond_in_match;
+  logic [2:0]            bond_in_kept;
+  logic [BANKS-1:0][1:0] bond_in_need;
   logic [2:0][7:0]       last_index;
   logic [2:0]            last_kept;
   logic                  last_live;
@@ -88,15 +91,16 @@ module biu_scatter_xbar
   logic                  beat_load;
   update_t [2:0]         beat_word;
   logic [2:0]            beat_repeat;
+  logic [2:0]            beat_word_kept;
+  logic [BANKS-1:0][1:0] beat_word_need;
+  logic [2:0]            beat_in_kept;
+  logic [BANKS-1:0][1:0] beat_in_need;
   logic                  bond_in_clk;
   logic                  beat_in_clk;
 
   // Accept stage
   logic                  bond_first;
-  logic [2:0]            bond_kept;
-  logic [2:0]            bond_fresh;
   value_t [2:0]          bond_merged;
-  logic [2:0]            beat_kept;
   value_t [2:0]          beat_merged;
   logic [BANKS-1:0][1:0] need_bond;
   logic [BANKS-1:0][1:0] need_beat;
@@ -187,6 +191,27 @@ module biu_scatter_xbar
     end
   end
 
+  // Count the queue rows the word needs in each bank: one for every particle
+  // that neither repeats in the word nor sits in the window
+  function automatic logic [BANKS-1:0][1:0] bank_need(update_t [2:0] word, logic [2:0] fresh);
+    logic [BANKS-1:0][1:0] need;
+    for (int b = 0; b < BANKS; b++) begin
+      need[b] = '0;
+      for (int s = 0; s < 3; s++) begin
+        need[b] = need[b] + 2'(fresh[s] && (word[s].index[1:0] == 2'(b)));
+      end
+    end
+    return need;
+  endfunction
+
+  always_comb begin
+    logic [2:0] fresh;
+    for (int s = 0; s < 3; s++) begin
+      fresh[s] = lane_kept[s] && !(|lane_match[s]);
+    end
+    lane_need = bank_need(lane_word, fresh);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       last_live <= 1'b0;
@@ -239,6 +264,8 @@ module biu_scatter_xbar
     bond_in <= lane_word;
     bond_in_repeat <= lane_repeat;
     bond_in_match <= lane_match;
+    bond_in_kept <= lane_kept;
+    bond_in_need <= lane_need;
   end
 
   // Take pair beats from the intake
@@ -261,19 +288,23 @@ module biu_scatter_xbar
     .gated_clk   (beat_in_clk)
   );
 
-  assign beat_word = {beat_second1, beat_second0, beat_first};
-  assign beat_repeat = repeats(beat_word);
+  always_comb begin
+    beat_word = {beat_second1, beat_second0, beat_first};
+    beat_repeat = repeats(beat_word);
+    beat_word_kept[0] = beat_word[0].valid;
+    beat_word_kept[1] = beat_word[1].valid && !beat_repeat[0];
+    beat_word_kept[2] = beat_word[2].valid && !beat_repeat[1] && !beat_repeat[2];
+    beat_word_need = bank_need(beat_word, beat_word_kept);
+  end
 
   always_ff @(posedge beat_in_clk) begin
     beat_in <= beat_word;
     beat_in_repeat <= beat_repeat;
+    beat_in_kept <= beat_word_kept;
+    beat_in_need <= beat_word_need;
   end
 
   // Merge repeated particles of the word into their first slot
-  assign bond_kept[0] = bond_in_valid && bond_in[0].valid;
-  assign bond_kept[1] = bond_in_valid && bond_in[1].valid && !bond_in_repeat[0];
-  assign bond_kept[2] = bond_in_valid && bond_in[2].valid && !bond_in_repeat[1] && !bond_in_repeat[2];
-
   always_comb begin
     bond_merged[0] = add_three(bond_in[0][VALUE_W-1:0], bond_in_repeat[0] ? bond_in[1][VALUE_W-1:0] : '0,
                                bond_in_repeat[1] ? bond_in[2][VALUE_W-1:0] : '0);
@@ -281,18 +312,7 @@ module biu_scatter_xbar
     bond_merged[2] = bond_in[2][VALUE_W-1:0];
   end
 
-  // Reserve rows only for particles that the window does not hold
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      bond_fresh[s] = bond_kept[s] && !(|bond_in_match[s]);
-    end
-  end
-
   // Merge repeated particles of the beat
-  assign beat_kept[0] = beat_in_valid && beat_in[0].valid;
-  assign beat_kept[1] = beat_in_valid && beat_in[1].valid && !beat_in_repeat[0];
-  assign beat_kept[2] = beat_in_valid && beat_in[2].valid && !beat_in_repeat[1] && !beat_in_repeat[2];
-
   always_comb begin
     beat_merged[0] = add_three(beat_in[0][VALUE_W-1:0], beat_in_repeat[0] ? beat_in[1][VALUE_W-1:0] : '0,
                                beat_in_repeat[1] ? beat_in[2][VALUE_W-1:0] : '0);
@@ -300,20 +320,18 @@ module biu_scatter_xbar
     beat_merged[2] = beat_in[2][VALUE_W-1:0];
   end
 
-  // Count the queue rows each group needs per bank
+  // Queue rows each waiting group needs per bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      need_bond[b] = '0;
-      need_beat[b] = '0;
-      for (int s = 0; s < 3; s++) begin
-        need_bond[b] = need_bond[b] + 2'(bond_fresh[s] && (bond_in[s].index[1:0] == 2'(b)));
-        need_beat[b] = need_beat[b] + 2'(beat_kept[s] && (beat_in[s].index[1:0] == 2'(b)));
-      end
+      need_bond[b] = bond_in_valid ? bond_in_need[b] : 2'd0;
+      need_beat[b] = beat_in_valid ? beat_in_need[b] : 2'd0;
       need_both[b] = 3'(need_bond[b]) + 3'(need_beat[b]);
     end
   end
 
-  // Room for n more rows in each bank
+  // Room for n more rows in each bank. A held window reserves up to three
+  // rows of a bank and the word waiting behind it up to three more, so the
+  // queue depth must be at least 6 or that word can wait forever.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int n = 0; n < 7; n++) begin
@@ -370,7 +388,7 @@ module biu_scatter_xbar
     for (int s = 0; s < 3; s++) begin
       stage_bond_index[s] <= bond_in[s].index;
     end
-    stage_bond_kept <= bond_kept;
+    stage_bond_kept <= bond_in_kept;
     stage_bond_value <= bond_merged;
     stage_match <= bond_in_match;
   end
@@ -386,7 +404,7 @@ module biu_scatter_xbar
     for (int s = 0; s < 3; s++) begin
       stage_beat_index[s] <= beat_in[s].index;
     end
-    stage_beat_kept <= beat_kept;
+    stage_beat_kept <= beat_in_kept;
     stage_beat_value <= beat_merged;
   end
 

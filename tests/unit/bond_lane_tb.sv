@@ -1,7 +1,5 @@
 // Bonded lane unit testbench
 
-`timescale 1ns / 1ps
-
 module bond_lane_tb;
   import biu_pkg::*;
 
@@ -158,10 +156,11 @@ module bond_lane_tb;
   logic    zero_seen [HISTORY];
   logic    over_seen [HISTORY];
   int      batch;
-  logic    batch_switch;
   int      reset_cycles;
   int      ready_mode;
   int      reset_word;
+  int      first_issue;
+  int      first_output;
 
   task automatic report_error(string what);
     errors++;
@@ -256,6 +255,9 @@ module bond_lane_tb;
         report_error($sformatf("busy %b with %0d words outstanding", busy, outstanding));
       end
 
+      if (out_valid === 1'b1 && first_output < 0) begin
+        first_output = cycle;
+      end
       if (out_valid === 1'b1 && out_ready) begin
         if (next_pop >= next_word) begin
           report_error("output without a word");
@@ -272,6 +274,9 @@ module bond_lane_tb;
       end
 
       if (in_valid) begin
+        if (first_issue < 0) begin
+          first_issue = cycle;
+        end
         issued_at[cycle % HISTORY] = next_word;
         zero_seen[cycle % HISTORY] = 1'b0;
         over_seen[cycle % HISTORY] = 1'b0;
@@ -299,9 +304,9 @@ module bond_lane_tb;
 
   task automatic drive_junk();
     in_word = {$urandom, $urandom};
-    in_pos_i = {$urandom, $urandom};
-    in_pos_j = {$urandom, $urandom};
-    in_pos_k = {$urandom, $urandom};
+    in_pos_i = 48'({$urandom, $urandom});
+    in_pos_j = 48'({$urandom, $urandom});
+    in_pos_k = 48'({$urandom, $urandom});
   endtask
 
   initial begin
@@ -317,6 +322,8 @@ module bond_lane_tb;
     last_progress = 0;
     batch = 0;
     reset_word = word_count / 3;
+    first_issue = -1;
+    first_output = -1;
     reset = 1'b1;
     reset_cycles = 0;
     in_valid = 1'b0;
@@ -415,6 +422,7 @@ module bond_lane_tb;
       report_error("lane not empty at the end");
     end
 
+    $display("bond_lane_tb: first word out %0d cycles after its input", first_output - first_issue);
     $display("bond_lane_tb: %0d words, %0d dropped by reset, %0d updates compared, %0d cycles",
              word_count, words_dropped, checked_updates, cycle);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);

@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Bonded lane unit test
-#
-# Usage: tests/unit/run_bond_lane.sh [--words N] [--seed S] [--corrupt WORD]
-# --corrupt flips one expected bit of that word, so the run must end with FAIL.
 
 set -u -o pipefail
 
@@ -17,7 +14,7 @@ while [ $# -gt 0 ]; do
     --words) WORDS=$2; shift 2 ;;
     --seed) SEED=$2; shift 2 ;;
     --corrupt) CORRUPT=$2; shift 2 ;;
-    *) echo "FAIL: unknown option $1"; exit 2 ;;
+    *) echo "usage: $0 [--words N] [--seed S] [--corrupt WORD]"; echo "FAIL: unknown option $1"; exit 2 ;;
   esac
 done
 
@@ -40,7 +37,7 @@ echo "run_bond_lane: building with verilator"
 RTL="rtl/biu_pkg.sv rtl/biu_booth_encode.sv rtl/biu_csa_tree.sv rtl/biu_booth_mult.sv rtl/biu_mult.sv
      rtl/biu_round_shift.sv rtl/biu_rsqrt_table.sv rtl/biu_rsqrt.sv rtl/biu_clock_gate.sv rtl/biu_bond_lane.sv"
 # shellcheck disable=SC2086
-verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-WIDTHEXPAND \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -O2 \
   --top-module bond_lane_tb -Mdir "$OUT/obj" -o bond_lane_tb \
   $RTL sim/cells/ICGx1_ASAP7_75t_R.sv tests/unit/bond_lane_tb.sv > "$OUT/build.log" 2>&1 \
   || { tail -20 "$OUT/build.log"; fail "verilator build"; }
