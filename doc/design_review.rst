@@ -35,8 +35,8 @@ Findings
        successive bonds, so a straight chain is the minimum. The
        microarchitecture gives the restoring forces on i and k.
      - Bend case in ``model/test_model.py``: ``F_i,y < 0`` and ``F_k,y < 0``,
-       checked against a hand calculation. ``+test=directed``,
-       ``CHECK R1 bend``.
+       checked against a hand calculation. ``+test=review``,
+       ``CHECK R1 bend_restoring``.
    * - R2
      - high
      - Pair forces went to ``pair_first`` only. A beat with first particle 5,
@@ -57,7 +57,7 @@ Findings
        returned X.
      - The project's own models of both macros write plainly. No unit relies
        on a macro holding its output.
-     - ``+test=two_steps``, ``CHECK R3 second step``: two consecutive steps
+     - ``+test=review``, ``CHECK R3 two_steps``: two consecutive steps
        with new positions for the same particles, compared with the model.
    * - R4
      - high
@@ -68,7 +68,7 @@ Findings
      - ``ahb_hresetn`` is the fabric domain's synchronous reset directly, and
        only the core's copy is synchronized. ``ahb_hreadyout`` comes from a
        flop that resets high.
-     - ``+test=resets``, ``CHECK R4 first write``: release ``ahb_hresetn``,
+     - ``+test=resets``, ``CHECK R4 first_cycle_after_fabric_reset``: release ``ahb_hresetn``,
        write a table word in the first cycle and read it back.
    * - R5
      - medium
@@ -77,7 +77,7 @@ Findings
        ``force_valid`` high and a stale record went out after the reset.
      - Every clock-gate enable is ORed with its domain's reset. The gates'
        latches count in each reset's minimum length.
-     - ``+test=resets``, ``CHECK R5 gated reset``: a core reset of minimum
+     - ``+test=resets``, ``CHECK R5 drain_reset_force_valid``: a core reset of minimum
        length mid-drain with ``force_ready`` low, and ``force_valid`` low
        within the specified cycles.
    * - R6
@@ -87,7 +87,7 @@ Findings
        step's, and a second ``pos_last`` started an undefined step.
      - ``pos_ready`` is low from the ``pos_last`` transfer until that step's
        compute ends. The step time counts from the start of compute.
-     - ``+test=directed``, ``CHECK R6 load held``: ``force_ready`` low for 500
+     - ``+test=review``, ``CHECK R6 load_after_last``: ``force_ready`` low for 500
        cycles at the start of the drain while the next step loads with
        ``pos_valid`` held high. ``pos_ready`` stays low after ``pos_last`` and
        no copy changes.
@@ -99,7 +99,7 @@ Findings
        result.
      - A zero vector gives ``s = 0``, so every term that uses it is zero, and
        sets ``ZERO_VECTOR``.
-     - ``+test=directed``, ``CHECK R7 zero vector``: words (5, 5, 9),
+     - ``+test=review``, ``CHECK R7 repeat_particle``: words (5, 5, 9),
        (5, 9, 9) and (5, 9, 5), bit-exact against the model.
    * - R8
      - high, partly rejected
@@ -202,14 +202,15 @@ found three more cases. Each is resolved in the design as built.
        index. A high-half write commits only when they match, and otherwise
        ends with ERROR. The register is emptied by a commit, by any table
        write that ends with ERROR and by either reset.
-     - ``+test=ahb``, ``CHECK S1 staging``. ``tests/unit/run_config.sh``.
+     - ``+test=ahb``, ``CHECK staging_stale_low``. ``tests/unit/run_config.sh``.
    * - S2
      - A reset of one domain changed the crossing's held data while the other
        domain was sampling it.
      - A reset clears only the crossing's toggles and control state. The
        holding registers have no reset, and they do not change until the
        other half is known to have cleared.
-     - ``+test=resets``, ``CHECK S2 crossing data``.
+     - ``+test=reset_sweep``, the ``CHECK reset_sweep_*`` lines (a reset at
+       every cycle of a commit, a table read and a STATUS read).
        ``tests/unit/run_config.sh``.
    * - S3
      - ``STATUS`` reads were to be served at all times, but their only path
@@ -217,5 +218,6 @@ found three more cases. Each is resolved in the design as built.
      - The fabric side completes ``STATUS`` reads during a core reset by
        itself, including one that was waiting when the reset began, with
        OKAY and ``0x00000100``.
-     - ``+test=resets``, ``CHECK S3 status in reset``.
+     - ``+test=resets``, ``CHECK status_in_core_reset`` and
+       ``CHECK status_read_in_flight_reset``.
        ``tests/unit/run_config.sh``.

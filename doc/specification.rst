@@ -100,6 +100,13 @@ one is accepted if trial synthesis runs over, in which case the step limit
 becomes 576 cycles. There are never more than two, because the three position
 copies deliver the three positions of one word per cycle.
 
+The block is built with one lane (``BONDED_LANES = 1``). The trial synthesis
+gave 207,609 cells with two lanes and 127,037 with one, against an estimate of
+50,000, so one lane comes nearest. The lane then takes a word every two
+cycles, and the workload's step takes 547 cycles against the one-lane limit
+of 576. The figures and the choice are recorded in the run record of the
+trial synthesis (``runs/r01_trial_synthesis.rst``).
+
 Particle p lives in accumulator bank ``p[1:0]`` at entry ``p[7:2]``. The
 crossbar adds updates to the same particle before they are queued, which is
 exact because accumulation is modular. An update reaches its bank entry within
@@ -352,7 +359,7 @@ The cycle-level model ``model/biu_cycle.py`` sizes the crossbar queues. Its
 step times for these cases, with the margin left against the limit, are
 listed in the table below.
 
-.. list-table:: Step time from ``model/biu_cycle.py`` (not yet run)
+.. list-table:: Step time from ``python3 model/biu_cycle.py --lane-latency 17``
    :header-rows: 1
 
    * - case
@@ -363,23 +370,32 @@ listed in the table below.
    * - defined workload
      - 2
      - 448
-     - not yet run
-     - not yet run
+     - 292
+     - 156
    * - defined workload
      - 1
      - 576
-     - not yet run
-     - not yet run
+     - 547
+     - 29
+   * - chain words, random second particles
+     - 2
+     - 448
+     - 334
+     - 114
    * - bonded updates in one bank, workload pairs
      - 2
      - none
-     - not yet run
+     - 473
      - not applicable
    * - every update in one bank
      - 2
      - none
-     - not yet run
+     - 1,300
      - not applicable
+
+Window combining cuts the workload's bank writes from 1,536 to 1,026. The
+lane latency of 17 cycles is that of the RTL, and the testbench's workload run
+measures the same 292 and 547 cycles. The block is built with one lane, so its step limit is 576 cycles.
 
 Timing budget
 -------------
