@@ -9,4 +9,5 @@ something.
 run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC    area um2      record
 =====  ==========  ===============  ========  ========  ========  ========  =====  ============  ===============================
 01     635aa36     synthesis        n/a       n/a       n/a       n/a       n/a    29,483        r01_trial_synthesis.rst
+02     4ed6490     detail place     +43       0         +20       n/a       n/a    20,532        r02_first_placement.rst
 =====  ==========  ===============  ========  ========  ========  ========  =====  ============  ===============================
