@@ -372,39 +372,70 @@ A holding register is sampled at least two periods of the sampling clock
 after its toggle changed. It changes only on the next launch or answer, which
 the single outstanding access keeps apart.
 
-Each reset is carried to the other half by a four-phase handshake. A half's
+Each reset is carried to the other half by a notice and a reply. A half's
 notice follows this sequence, driven by its own domain's reset:
 
 ============  ======  ========================================================
 state         notice  next
 ============  ======  ========================================================
-``IDLE``      0       ``REQUEST`` when the own reset is high
-``REQUEST``   1       ``CLEARED`` once the other half's reply is seen. The
-                      half clears its own toggle and seen bit on this edge.
-``CLEARED``   1       ``RELEASE`` once the own reset is low
-``RELEASE``   0       once the reply is seen low, ``IDLE``, or ``REQUEST``
-                      again if a reset came during ``RELEASE``
+``IDLE``      0       ``REQUEST`` on an edge with the own reset high
+``REQUEST``   1       ``CLEARED`` once the other half's reply is seen and the
+                      notice has been high for its age. The half clears its
+                      own toggle and seen bit on this edge.
+``CLEARED``   1       ``IDLE`` once the own reset is low
 ============  ======  ========================================================
+
+Every edge with the own reset high sets the notice and leaves the half in
+``REQUEST``, or in ``CLEARED`` if it takes the reply on that edge, whatever
+its state was. The notice flop takes the reset and the present state only,
+never the reply. The handshake flops therefore need no reset value of their
+own, and the reset defines them from any start state, including the unknown
+start of a four-state simulation.
+
+The age is the number of edges of its own clock that a notice must have been
+high before its reply counts. Each half shifts its notice through a chain of
+flops and takes the reply only when the notice and the whole chain are high.
+The age covers the longest round trip of a notice change with both
+synchronizers resolving one edge late. The reply changes within four periods
+of the other clock, the own synchronizer samples it at the next own edge or
+one edge later, and the state takes it two edges after that:
+
+======  ============  ====================  ========
+half    clock         reply changes within  age
+======  ============  ====================  ========
+fabric  ``fab_clk``   4 ns                  5 edges
+core    ``core_clk``  10 ns                 14 edges
+======  ============  ====================  ========
+
+Both ages fit in the minimum resets. A fabric reset of 16 ns spans at least
+six ``fab_clk`` edges, and a core reset of 16 ``core_clk`` cycles spans at
+least 15 edges after the core reset synchronizer. When both resets are held
+together from power-up, each notice is known from its first reset edge, each
+reply one round trip later, and each half's state from the edge that takes
+the reply, before either reset ends.
 
 The other half answers. Its reply is the synchronized notice, registered
 once. While the synchronized notice or the reply is high, that half clears
 its own toggle and seen bit on every edge and takes nothing, so it has
 cleared before it replies. A half is linked, and may launch, take or answer,
-in ``IDLE``, or in ``RELEASE`` without a second reset, while its own reset,
-the other half's synchronized notice and its own reply are all low.
+in ``IDLE`` while its own reset, the other half's synchronized notice and its
+own reply are all low.
 
 These rules keep a reset of one domain from misleading the other:
 
 * A half moves its own toggle because of a reset only after the other half
-  has replied, when the other half is known to be holding. A reset never
-  shows the other half a toggle edge that it could take as a request or a
-  response.
+  has replied to the present notice, when the other half is known to be
+  holding. A reset never shows the other half a toggle edge that it could
+  take as a request or a response.
 * A half lowers its notice at least one edge after clearing its toggle.
   Both signals pass equal synchronizers, and the other half compares toggles
   only from the edge after its reply falls, so it compares the settled value.
-* A new notice is raised only after the reply to the previous one has
-  fallen, so every reply answers one notice. A reset that arrives in
-  ``RELEASE`` is kept and starts a new handshake.
+* A reset raises the notice at once, even when the previous notice fell
+  only a few edges before and its reply may still be high. The age keeps
+  such a reply from being taken, so every reply that a half takes answers
+  its present notice. The other half may see the notice low for a
+  few edges in between, or not at all. It may take or answer in that gap,
+  and it clears its toggle and seen bit again before it replies.
 * The holding registers load only on a launch or an answer, which need a
   linked half. After a fabric reset the fabric half loads no new request
   until the core half has replied, which means the core half is holding and

@@ -31,12 +31,19 @@ module biu_config_cdc (
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] REQUEST = 2'd1;
   localparam logic [1:0] CLEARED = 2'd2;
-  localparam logic [1:0] RELEASE = 2'd3;
+
+  // Take a reply only once the notice has been high for this many edges of
+  // its own clock, the longest round trip of a notice change at 400 MHz and
+  // 1 GHz with both synchronizers resolving late. A reply left over from an
+  // earlier notice has gone by then.
+  localparam int FAB_NOTICE_AGE = 5;
+  localparam int CORE_NOTICE_AGE = 14;
 
   logic [1:0]  fab_state;
   logic [1:0]  fab_state_next;
-  logic        fab_pending;
   logic        fab_notice;
+  logic [FAB_NOTICE_AGE-2:0] fab_notice_age;
+  logic        fab_answered;
   logic        fab_reply;
   logic        fab_req_toggle;
   logic        fab_ack_seen;
@@ -54,8 +61,9 @@ module biu_config_cdc (
 
   logic [1:0]  core_state;
   logic [1:0]  core_state_next;
-  logic        core_pending;
   logic        core_notice;
+  logic [CORE_NOTICE_AGE-2:0] core_notice_age;
+  logic        core_answered;
   logic        core_reply;
   logic        core_ack_toggle;
   logic        core_req_seen;
@@ -113,54 +121,44 @@ module biu_config_cdc (
     .q   (core_reply_fab)
   );
 
-  // Step the fabric reset notice through its four phases
+  // Take the core reply only to a notice that has been high long enough
+  assign fab_answered = fab_notice && (&fab_notice_age) && core_reply_fab;
+
+  // Step the fabric reset notice, restarting it on every reset edge
   always_comb begin
     fab_state_next = fab_state;
-    case (fab_state)
-      IDLE: begin
-        if (fab_reset) begin
-          fab_state_next = REQUEST;
+    if (fab_reset) begin
+      fab_state_next = fab_answered ? CLEARED : REQUEST;
+    end else begin
+      case (fab_state)
+        REQUEST: begin
+          if (fab_answered) begin
+            fab_state_next = CLEARED;
+          end
         end
-      end
-      REQUEST: begin
-        if (core_reply_fab) begin
-          fab_state_next = CLEARED;
-        end
-      end
-      CLEARED: begin
-        if (!fab_reset) begin
-          fab_state_next = RELEASE;
-        end
-      end
-      RELEASE: begin
-        if (!core_reply_fab && (fab_reset || fab_pending)) begin
-          fab_state_next = REQUEST;
-        end else if (!core_reply_fab) begin
+        CLEARED: begin
           fab_state_next = IDLE;
         end
-      end
-      default: begin
-        fab_state_next = REQUEST;
-      end
-    endcase
+        default: begin
+          fab_state_next = IDLE;
+        end
+      endcase
+    end
   end
 
-  // Keep a reset that arrives while the previous notice winds down
+  // Set the notice from the reset and the present state alone, so that it is
+  // known from the first reset edge even when the state is not.
   always_ff @(posedge fab_clk) begin
     fab_state <= fab_state_next;
-    fab_notice <= (fab_state_next == REQUEST) || (fab_state_next == CLEARED);
+    fab_notice <= fab_reset || (fab_state == REQUEST);
+    fab_notice_age <= {fab_notice_age[FAB_NOTICE_AGE-3:0], fab_notice};
     fab_reply <= core_notice_fab;
-    if (fab_state != RELEASE) begin
-      fab_pending <= 1'b0;
-    end else if (fab_reset) begin
-      fab_pending <= 1'b1;
-    end
   end
 
   // Clear the fabric toggles only once the core half is known to be held
   assign fab_responding = core_notice_fab || fab_reply;
-  assign fab_clear = fab_responding || ((fab_state == REQUEST) && core_reply_fab);
-  assign fab_up = ((fab_state == IDLE) || ((fab_state == RELEASE) && !fab_pending)) && !fab_responding && !fab_reset;
+  assign fab_clear = fab_responding || ((fab_state == REQUEST) && fab_answered);
+  assign fab_up = (fab_state == IDLE) && !fab_responding && !fab_reset;
   assign fab_launch = fab_req_valid && fab_up;
   assign fab_link_up = fab_up;
   assign fab_core_reset = fab_responding;
@@ -194,53 +192,42 @@ module biu_config_cdc (
   assign fab_rsp_error = core_hold_error;
   assign fab_rsp_rdata = core_hold_rdata;
 
-  // Step the core reset notice through its four phases
+  // Take the fabric reply only to a notice that has been high long enough
+  assign core_answered = core_notice && (&core_notice_age) && fab_reply_core;
+
+  // Step the core reset notice, restarting it on every reset edge
   always_comb begin
     core_state_next = core_state;
-    case (core_state)
-      IDLE: begin
-        if (core_reset) begin
-          core_state_next = REQUEST;
+    if (core_reset) begin
+      core_state_next = core_answered ? CLEARED : REQUEST;
+    end else begin
+      case (core_state)
+        REQUEST: begin
+          if (core_answered) begin
+            core_state_next = CLEARED;
+          end
         end
-      end
-      REQUEST: begin
-        if (fab_reply_core) begin
-          core_state_next = CLEARED;
-        end
-      end
-      CLEARED: begin
-        if (!core_reset) begin
-          core_state_next = RELEASE;
-        end
-      end
-      RELEASE: begin
-        if (!fab_reply_core && (core_reset || core_pending)) begin
-          core_state_next = REQUEST;
-        end else if (!fab_reply_core) begin
+        CLEARED: begin
           core_state_next = IDLE;
         end
-      end
-      default: begin
-        core_state_next = REQUEST;
-      end
-    endcase
+        default: begin
+          core_state_next = IDLE;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge core_clk) begin
     core_state <= core_state_next;
-    core_notice <= (core_state_next == REQUEST) || (core_state_next == CLEARED);
+    core_notice <= core_reset || (core_state == REQUEST);
+    core_notice_age <= {core_notice_age[CORE_NOTICE_AGE-3:0], core_notice};
     core_reply <= fab_notice_core;
-    if (core_state != RELEASE) begin
-      core_pending <= 1'b0;
-    end else if (core_reset) begin
-      core_pending <= 1'b1;
-    end
   end
 
   // Clear the core toggles only once the fabric half is known to be held
   assign core_responding = fab_notice_core || core_reply;
-  assign core_clear = core_responding || ((core_state == REQUEST) && fab_reply_core);
-  assign core_up = ((core_state == IDLE) || ((core_state == RELEASE) && !core_pending)) && !core_responding && !core_reset;
+  assign core_clear = core_responding || ((core_state == REQUEST) && core_answered);
+  assign core_up = (core_state == IDLE) && !core_responding && !core_reset;
   assign core_take = core_up && (req_toggle_core != core_req_seen);
   assign core_answer = core_rsp_valid && core_up;
   assign core_link_down = !core_up;
