@@ -73,7 +73,8 @@
       "+test=reset_sweep +seed=5",
       "+test=reset_random +seed=6",
       "+test=random +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=edges +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

@@ -424,6 +424,125 @@ def random_case():
     return case
 
 
+def vector_near(q_target, upward):
+    # Find a vector with components within 2047 whose squared length is the
+    # nearest sum of three squares at or beyond q_target
+    q = q_target
+    while True:
+        for x in range(min(2047, math.isqrt(q)), -1, -1):
+            rest = q - x * x
+            for y in range(min(x, math.isqrt(rest)), -1, -1):
+                z = math.isqrt(rest - y * y)
+                if z <= y and x * x + y * y + z * z == q:
+                    return (x, y, z)
+            if 3 * x * x < q:
+                break
+        q += 1 if upward else -1
+
+
+def unit_dot(a, b):
+    r_a, e_a = model.rsqrt(sum(c * c for c in a))
+    r_b, e_b = model.rsqrt(sum(c * c for c in b))
+    terms = model.angle_terms(a, b, r_a, e_a, r_b, e_b, 0)
+    return sum(x * y for x, y in zip(terms["ua"], terms["ub"]))
+
+
+def random_vector(rng, low, high):
+    while True:
+        v = tuple(rng.randint(-high, high) for _ in range(3))
+        if low * low <= sum(c * c for c in v) <= high * high:
+            return v
+
+
+def perpendicular(rng, a, low, high):
+    # Take a random vector and remove most of its part along a
+    while True:
+        v = random_vector(rng, low, high)
+        scale = sum(x * y for x, y in zip(a, v)) / sum(c * c for c in a)
+        w = tuple(round(y - scale * x) for x, y in zip(a, v))
+        if low * low <= sum(c * c for c in w) and max(abs(c) for c in w) <= 2047:
+            return w
+
+
+def rounding():
+    case = Case("rounding", 112)
+    rng = case.rng
+    words = []
+
+    # Give bond type t a rest length of 3 * 2^t, so each vector gets a type
+    # near its own length and the bond force stays clear of zero and of saturation
+    case.bond_types = [(3000 + 500 * t, min(4095, 3 << t)) for t in range(16)]
+    case.angle_types = [rng.randrange(20000, 1 << 16) for _ in range(16)]
+
+    def bond_type(v):
+        length = math.sqrt(sum(c * c for c in v))
+        return min(range(12), key=lambda t: abs(math.log2(case.bond_types[t][1] / length)))
+
+    # Bonds at both ends of every exponent of the inverse square root
+    for e in range(12):
+        low = vector_near(4 ** e, True)
+        high = vector_near(min(4 ** (e + 1) - 1, 3 * 2047 * 2047), False)
+        low = tuple(c * rng.choice((-1, 1)) for c in low)
+        high = tuple(c * rng.choice((-1, 1)) for c in high)
+        words.append((low, high, dict(bond_a=True, bond_b=True, type_a=bond_type(low), type_b=bond_type(high))))
+
+    # Angles whose dot product is an exact half before the cosine is rounded,
+    # four with a positive and four with a negative cosine
+    for sign in (1, -1) * 4:
+        while True:
+            a = random_vector(rng, 40, 1500)
+            b = random_vector(rng, 40, 1500)
+            dot = unit_dot(a, b)
+            if dot % (1 << 14) == 1 << 13 and dot * sign > 0:
+                break
+        words.append((a, b, dict(angle=True, type_t=rng.randrange(16))))
+
+    # Angles with kt r within 64 of a rounding step of m, on both sides, with
+    # b nearly perpendicular to a so that a change of m shows in the force
+    for n in range(48):
+        type_t = n % 16
+        kt = case.angle_types[type_t]
+        while True:
+            a = random_vector(rng, 512, 1023)
+            r_a, _ = model.rsqrt(sum(c * c for c in a))
+            distance = (kt * r_a + (1 << 15)) % (1 << 16)
+            if distance < 64 or distance >= (1 << 16) - 64:
+                break
+        b = perpendicular(rng, a, 512, 1023)
+        words.append((a, b, dict(angle=True, type_t=type_t)))
+
+    # Put j of each word at its own base point
+    positions = random_box(rng, 800)
+    case.word_count = len(words)
+    for n, (a, b, flags) in enumerate(words):
+        i, j, k = 3 * n, 3 * n + 1, 3 * n + 2
+        base = tuple(rng.randint(-20000, 20000) for _ in range(3))
+        positions[i] = model.pack_position(*(x + y for x, y in zip(base, a)))
+        positions[j] = model.pack_position(*base)
+        positions[k] = model.pack_position(*(x + y for x, y in zip(base, b)))
+        case.table[n] = model.topo_word(i, j, k, **flags)
+    case.add_step(positions, [empty_beat()])
+    return case
+
+
+def pair_rate():
+    case = Case("pair_rate", 113)
+    rng = case.rng
+    case.word_count = 0
+    case.bond_types, case.angle_types = random_types(rng)
+
+    # One beat a cycle can pass when each beat's three particles lie in three
+    # banks and every bank gets the same share
+    beats = []
+    for b in range(256):
+        first = 4 * rng.randrange(64) + b % 4
+        second0 = 4 * rng.randrange(64) + (b + 1) % 4
+        second1 = 4 * rng.randrange(64) + (b + 2) % 4
+        beats.append((first, second0, second1, random_force(rng), random_force(rng), 0b11))
+    case.add_step(random_box(rng, 800), beats)
+    return case
+
+
 # Output files
 
 def write_lines(path, lines):
@@ -478,7 +597,7 @@ def write_case(case, directory):
 
 
 CASES = [workload, bend, repeat, two_steps, overflow, exclusions, count0, count256, empty_pairs,
-         bank_hits, random_case]
+         bank_hits, random_case, rounding, pair_rate]
 
 
 def main(argv):

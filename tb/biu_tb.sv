@@ -1040,6 +1040,7 @@ module biu_tb;
   int mon_steps_drained = 0;
   int mon_step_cycles_max = 0;
   int mon_step_cycles_count = 0;
+  int mon_step_cycles_last = 0;
   bit mon_overlap_seen = 1'b0;
 
   function automatic void clear_step_state();
@@ -1130,6 +1131,7 @@ module biu_tb;
           mon_first_force = 1'b1;
           step_cycles = int'(cycle - mon_comp_start);
           mon_step_cycles_count++;
+          mon_step_cycles_last = step_cycles;
           if (step_cycles > mon_step_cycles_max) begin
             mon_step_cycles_max = step_cycles;
           end
@@ -2667,6 +2669,102 @@ module biu_tb;
     run_case("count256", 2);
   endtask
 
+  // Test: arithmetic edges, pair rate and a core reset inside the previous one's handshake
+
+  // Pull core_rst_n low twice, gap cycles apart, under back-to-back WORD_COUNT writes. A write
+  // refused in reset changes nothing, so WORD_COUNT reads zero unless one ended OKAY after both.
+  task automatic double_core_reset(int gap);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit response;
+    bit aborted;
+    bit writing;
+    int id;
+    int writes;
+    int errors;
+    int errors_before;
+    real last_rise;
+
+    errors_before = error_count;
+    writing = 1'b1;
+    writes = 0;
+    errors = 0;
+    expected = 32'h0;
+    last_rise = 1.0e9;
+    fork
+      begin
+        while (writes < 2) begin
+          @(posedge core_clk);
+        end
+        core_reset(core_reset_min_ns());
+        wait_core_cycles(gap);
+        #(core_period * 0.25);
+        core_reset_now(core_reset_min_ns());
+        last_rise = $realtime;
+        writing = 1'b0;
+      end
+      begin
+        while (writing) begin
+          id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_WORD_COUNT, 32'(1 + writes % 256), 0);
+          ahb_wait(id, data, response, aborted);
+          writes++;
+          if (response) begin
+            errors++;
+          end else if (!aborted && rq_end_time[id % QUEUE] > last_rise) begin
+            expected = rq_wdata[id % QUEUE];
+          end
+        end
+      end
+    join
+    core_abort = 1'b0;
+    $display("double core reset, gap %0d: %0d writes, %0d refused", gap, writes, errors);
+    wait_core_ready();
+    ahb_read(ADDR_WORD_COUNT, data, response, aborted);
+    if (response || aborted || data !== expected) begin
+      fail("double_core_reset", $sformatf("gap %0d: WORD_COUNT 0x%08h (response %b), expected 0x%08h after %0d writes",
+                                          gap, data, response, expected, writes));
+    end else if (errors == 0 || errors == writes) begin
+      fail("double_core_reset", $sformatf("gap %0d: %0d of %0d writes ended with ERROR", gap, errors, writes));
+    end
+    scenario_verdict("double_core_reset", errors_before);
+  endtask
+
+  task automatic test_edges();
+    int errors_before;
+    require("case_rounding");
+    require("case_pair_rate");
+    require("pair_rate");
+    require("double_core_reset");
+    require("core_reset_clears_registers");
+
+    // Rounding and normalization edges of the bonded arithmetic
+    set_full_rate();
+    errors_before = error_count;
+    run_case("rounding", 2);
+    scenario_verdict("case_rounding", errors_before);
+
+    // With no words and three banks per beat, the pair intake takes a beat every cycle, so
+    // 256 beats need 256 cycles plus the 64 that the step limit leaves for fill and tail
+    errors_before = error_count;
+    run_case("pair_rate", 0);
+    scenario_verdict("case_pair_rate", errors_before);
+    if (mon_step_cycles_last > 256 + 64) begin
+      fail("pair_rate", $sformatf("256 beats took %0d cycles, expected at most 320", mon_step_cycles_last));
+    end else begin
+      pass("pair_rate");
+    end
+
+    // A second core reset in each cycle of the first one's release
+    /* verilator unroll_disable */
+    for (int gap = 0; gap < 14; gap++) begin
+      double_core_reset(gap);
+    end
+
+    // Put the registers back and run the pair step again
+    restore_registers();
+    run_steps(0, case_steps - 1);
+  endtask
+
   // Main
 
   initial begin : main
@@ -2698,6 +2796,7 @@ module biu_tb;
       "reset_sweep": test_reset_sweep();
       "reset_random": test_reset_random();
       "random": test_random();
+      "edges": test_edges();
       default: fail("plusargs", $sformatf("unknown test %s", test_name));
     endcase
     wait_core_cycles(10);
