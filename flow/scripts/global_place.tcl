@@ -1,0 +1,108 @@
+# BIU global placement
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/pins.tcl
+load_stage 4_pdn.odb
+
+# Remove the synthesis buffers and buffer every port instead
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Target a density ten points above the share of the rows that the cells fill
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set density [format %.2f [expr {min($cell_area / $row_area + 0.10, 0.90)}]]
+puts [format "Cells fill %.1f%% of the rows; placement density %s" [expr {100 * $cell_area / $row_area}] $density]
+
+# Place without the pins, then move the pins to the placed cells
+step "Placing without pins"
+global_placement -skip_io -density $density
+step "Placing pins"
+place_biu_pins
+
+# Build the scan enable tree by location, with one buffer for each bin of
+# scan flops, one for each bin of those buffers and a root. The netlist is edited in odb
+# because the resizer spends hours on a net with twenty thousand loads.
+proc buffer_by_location {net_name bin level} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set net [$block findNet $net_name]
+  set bins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend bins "[expr {$x / ($bin * $dbu)}] [expr {$y / ($bin * $dbu)}]" $iterm
+    }
+  }
+  set index 0
+  dict for {key iterms} $bins {
+    lassign $key column row
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+    set output [odb::dbNet_create $block scan_en_${level}_$index]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int(($column + 0.5) * $bin * $dbu)}] [expr {int(($row + 0.5) * $bin * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "Buffered $net_name by $index buffers on $bin um bins"
+}
+
+step "Buffering the scan enable"
+buffer_by_location scan_en 10 1
+buffer_by_location scan_en 60 2
+buffer_by_location scan_en 1000 3
+
+# Place for timing and routability, or in CI for routability alone, which
+# takes a third of the time
+set driven -routability_driven
+if {![info exists ::env(BIU_GPL_TIMING_DRIVEN)] || $::env(BIU_GPL_TIMING_DRIVEN)} {
+  lappend driven -timing_driven
+}
+step "Placing, driven by [join [lmap flag $driven {string range $flag 1 end-7}] { and }]"
+global_placement {*}$driven -density $density
+estimate_parasitics -placement
+report_wns
+report_tns
+
+# Stop on an unconstrained endpoint or an unclocked register. Scan inputs
+# stay unconstrained until the chains are stitched.
+set stitched 0
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SI]
+  if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
+    set stitched 1
+    break
+  }
+}
+set report $build/reports/5_check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+set problems {}
+foreach line [split [string trim [exec cat $report]] \n] {
+  if {[string match Warning:* $line] || (!$stitched && [string match */SI [string trim $line]])} {
+    continue
+  }
+  lappend problems [string trim $line]
+}
+if {[llength $problems]} {
+  puts [join $problems \n]
+  error "[llength $problems] endpoints or registers are unconstrained, see $report"
+}
+
+save_stage 5_global_place.odb

@@ -10,9 +10,9 @@ stream. A 256-bit halo ring passes through the block in exactly two cycles.
 The block runs at 1.0 GHz on `core_clk` with an AHB-Lite configuration slave
 on a 400 MHz `fab_clk`, holds nine SRAM macros, and is built on ASAP7.
 
-![placed layout](runs/r02_placement.png)
+![placed layout](runs/r03_placement.png)
 
-The picture is the placed design of run 02 (macros blue, flops orange, logic
+The picture is the placed design of run 03 (macros blue, flops orange, logic
 green).
 
 ## Targets and results
