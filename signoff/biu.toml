@@ -13,7 +13,7 @@ sdc = ["constraints/biu_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/biu_shift.sdc"]
+sdc = ["constraints/biu_shift.sdc", "constraints/biu_scan.sdc"]
 
 # Own models: the shipped fakeram model ORs each write into the old word,
 # and the shipped fakeregfile model has the wrong ports.
@@ -30,6 +30,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL only declares the ports"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["force_data[63]"]
+reason = "bit 63 of a force record is specified as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "AHB-Lite burst, protection and lock attributes are ignored by this slave, and NONSEQ and SEQ are treated alike"
+
+[[allow]]
+what = "unread_input"
+names = ["pos_data[48]", "pos_data[49]", "pos_data[50]", "pos_data[51]", "pos_data[52]", "pos_data[53]", "pos_data[54]", "pos_data[55]", "pos_data[56]", "pos_data[57]", "pos_data[58]", "pos_data[59]", "pos_data[60]", "pos_data[61]", "pos_data[62]", "pos_data[63]"]
+reason = "positions are 48 bits; bits 63:48 of pos_data are specified as ignored"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and passes a two-flop synchronizer before it reaches any core flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.fab_req_toggle", "u_config_cdc.core_ack_toggle", "u_config_cdc.fab_notice", "u_config_cdc.fab_reply", "u_config_cdc.core_notice", "u_config_cdc.core_reply"]
+reason = "request and acknowledge toggles and the reset notices and replies of the configuration crossing, each through its own biu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.fab_hold_write", "u_config_cdc.fab_hold_illegal", "u_config_cdc.fab_hold_addr", "u_config_cdc.fab_hold_wdata"]
+reason = "request payload, held from the request toggle's launch until the core half has taken it, and captured only when the synchronized request toggle differs from the last one seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.fab_rsp_error", "u_config_cdc.fab_rsp_rdata"]
+reason = "response payload, loaded with the acknowledge toggle and held until the next access, and read by the slave only when the synchronized acknowledge toggle differs from the last one seen"
 
 [power]
 mode = "func"
