@@ -65,7 +65,12 @@ $(BUILD)/5_global_place.mode: FORCE
 $(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(BUILD)/5_global_place.mode flow/scripts/global_place.tcl flow/scripts/pins.tcl constraints/biu_func.sdc $(STAGE_SCRIPTS)
 	$(call stage,global_place)
 
-$(BUILD)/6_resize.odb: $(BUILD)/5_global_place.odb flow/scripts/resize.tcl $(STAGE_SCRIPTS)
+# Scan chains are stitched by location once the flops are placed
+$(BUILD)/5_scan_stitch.odb: $(BUILD)/5_global_place.odb flow/scripts/scan_stitch.tcl
+	mkdir -p $(BUILD)/logs
+	SCAN_INPUT_DB=$< SCAN_OUTPUT_DB=$@ $(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/5_scan_stitch.log
+
+$(BUILD)/6_resize.odb: $(BUILD)/5_scan_stitch.odb flow/scripts/resize.tcl $(STAGE_SCRIPTS)
 	$(call stage,resize)
 
 $(BUILD)/7_detail_place.odb: $(BUILD)/6_resize.odb flow/scripts/detail_place.tcl $(STAGE_SCRIPTS)
@@ -94,8 +99,8 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/save_image.py
 
 # Flow in CI: through global placement, then the floorplan and scan check
 flow-ci:
-	$(MAKE) BIU_GPL_TIMING_DRIVEN=0 $(BUILD)/5_global_place.odb
-	BIU_CHECK_ODB=5_global_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+	$(MAKE) BIU_GPL_TIMING_DRIVEN=0 $(BUILD)/5_scan_stitch.odb
+	BIU_CHECK_ODB=5_scan_stitch.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 
 # Test command of the README, run by CI
 .PHONY: ci

@@ -39,7 +39,7 @@ step signoff_function signoff run signoff/biu.toml --only lock,design,bench,cove
 step flow make flow-ci
 
 # Constraints and taps on the placed database
-step signoff_early signoff run signoff/biu.toml --early "$BUILD/5_global_place.odb" --out build/ci/early
+step signoff_early signoff run signoff/biu.toml --early "$BUILD/5_scan_stitch.odb" --out build/ci/early
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -47,6 +47,11 @@ what = "unread_input"
 names = ["pos_data[48]", "pos_data[49]", "pos_data[50]", "pos_data[51]", "pos_data[52]", "pos_data[53]", "pos_data[54]", "pos_data[55]", "pos_data[56]", "pos_data[57]", "pos_data[58]", "pos_data[59]", "pos_data[60]", "pos_data[61]", "pos_data[62]", "pos_data[63]"]
 reason = "positions are 48 bits; bits 63:48 of pos_data are specified as ignored"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain enters and leaves the fabric segment; transparent while the launching clock is low, they hold each bit across the change of clock"
+
 # Crossings
 [[crossing]]
 scheme = "reset"

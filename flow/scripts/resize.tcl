@@ -1,7 +1,7 @@
 # BIU repair after global placement
 
 source [file dirname [info script]]/load.tcl
-load_stage 5_global_place.odb
+load_stage 5_scan_stitch.odb
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and long wires
