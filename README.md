@@ -22,33 +22,39 @@ macros rest on their typical-only Liberty and are estimates.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| step time, workload | 448 cycles (two lanes), 576 (one lane) | 547 cycles, one lane | `signoff --only bench`, `c2ecef3` |
-| cells | about 50,000 (size check at most 150,000) | 130,866 hierarchical, 84,307 flat | runs 01 and 02 |
-| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +43 ps WNS, placed, ideal clocks | run 02, `4ed6490` |
-| fabric clock | 400 MHz, 75 ps uncertainty | +512 ps WNS, placed | run 02 |
-| outline | 1.5:1 at 54% after the scan swap | 162.9 x 245.4 um core, 54.0% | run 02 |
-| bench | every run passes | 9 of 9 runs pass | `signoff --only bench`, `c2ecef3` |
-| mutants | 26 of 30, 14 of 20 in control | bars met, 8 survivors | `signoff --only mutants`, `c2ecef3` |
-| coverage | 90% of lines and branches | met | `signoff --only coverage`, `c2ecef3` |
-| hold at FF, routed timing, IR drop, DRC, LVS | sign-off | not run yet | |
-| scan | 16 balanced chains | 902 to 903 flops each, flushed | `scripts/scan_flush.sh` on a stitched placement |
+| step time, workload | 448 cycles (two lanes), 576 (one lane) | 547 cycles, one lane | bench `+test=workload`, `0390f93` |
+| cells | about 50,000 (size check at most 150,000) | 90,016 | run 03 |
+| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +83 ps WNS, placed, ideal clocks | run 03 |
+| fabric clock at SS | 400 MHz, 75 ps uncertainty | met, placed, ideal clocks | run 03 |
+| outline | 1.5:1 at 54% after the scan swap | 146.2 x 220.3 um core, 54.02% | run 03, floorplan check |
+| scan | 16 balanced chains | 16 chains of 899 or 900 flops, 2 lockup latches | run 03, stitch stage |
+| crossings | every crossing listed and of its scheme | 6 of 6 items pass | `signoff --only crossings` on run 03 |
+| bench | every run passes | 10 of 10 runs pass | `signoff --only bench`, `0390f93` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, `0390f93` |
+| coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff --only coverage`, `0390f93` |
+| four-state reset run | no control output unknown after reset | passes on the synthesized netlist | `scripts/four_state.sh`, `8fbf7a3` |
+| hold, clock tree, routing, IR drop, DRC, LVS | sign-off | not run on a routed database yet | |
 | Vt mix | SLVT at most 25%, RVT at least 35% | not run yet | |
 
 ## What is closed and what is open
 
 The specification, reference model, full-size RTL, testbench and the flow
-through detailed placement exist, and the placed design meets setup at SS with
-ideal clocks. The design is not signed off. Open items:
+through detailed placement with scan stitching are in place, and the placed
+design meets setup at SS with ideal clocks. The design is not signed off.
+Open items:
 
 - The block has one bonded lane, because the trial synthesis ran far over the
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
   `biu:goals:bench_step_cycles` stays on `signoff/pending` (547 cycles against
   the one-lane limit of 576).
-- The four-state reset simulation (`scripts/four_state.sh`) fails on the
-  synthesized netlist: the configuration crossing's reset handshake state
-  has no reset and stays unknown from power-up.
-- Clock tree, routing, GDS, the whole `signoff run`, leakage recovery and the
-  hand-off views are not done yet.
+- The clock tree, routing and GDS stages are being brought up
+  (`flow/scripts/cts.tcl` and the stages after it are not yet part of
+  `make`), so no whole `signoff run`, leakage recovery or hand-off view
+  exists yet.
+- Known test weaknesses: the mutants' three survivors are argued, not proved,
+  to change no output; one phase of the configuration unit test (core clock
+  edges coinciding with fabric edges, with late synchronizers) shows an ERROR
+  response after 8 wait states against the stated 7.
 
 ## Using the repository
 
@@ -62,8 +68,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, the unit benches, `signoff run --only
-lock,design,bench,mutants`, the flow through global placement with the
-floorplan check, and `signoff run --early` on the placed database.
+lock,design,bench,coverage,mutants`, the flow through global placement and
+scan stitching with the floorplan and scan check, and `signoff run --early`
+on the stitched database. It ends with a line `N passed, N failed`.
 
 | command | result |
 |---|---|
