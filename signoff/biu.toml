@@ -15,6 +15,20 @@ sdc = ["constraints/biu_func.sdc"]
 name = "shift"
 sdc = ["constraints/biu_shift.sdc", "constraints/biu_scan.sdc"]
 
+# Port drivers and loads, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Shift mode is a test mode at 100 MHz; its port delays are the functional
+# budgets or larger, so the tightest functional budget bounds them.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
 # Own models: the shipped fakeram model ORs each write into the old word,
 # and the shipped fakeregfile model has the wrong ports.
 [[macro]]
