@@ -63,6 +63,13 @@ port_budget ring_* $core_outside 550
 # AHB-Lite, including HRESETn
 port_budget ahb_* $fab_outside 1250
 
+# Scan ports
+# With scan_en held low, scan_in reaches only the unselected scan inputs and
+# scan_out follows the last flop of each chain, so both get the loosest core
+# budget to keep every port constrained.
+port_budget scan_in* $core_outside 500
+port_budget scan_out* $core_outside 500
+
 # Core reset
 # The input delay only makes the asynchronous core_rst_n a timed startpoint.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]

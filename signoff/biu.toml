@@ -21,6 +21,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Scan ports in functional mode, where scan_en holds them out of every
+# functional path; the project gives them the loosest core budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
 # Shift mode is a test mode at 100 MHz; its port delays are the functional
 # budgets or larger, so the tightest functional budget bounds them.
 [[timing.port]]
