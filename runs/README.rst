@@ -11,6 +11,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 01     635aa36     synthesis        n/a       n/a       n/a       n/a       n/a    29,483        r01_trial_synthesis.rst
 02     4ed6490     detail place     +43       0         +20       n/a       n/a    20,532        r02_first_placement.rst
 03     4bbe989+    detail place     +83       0         +21       n/a       n/a    16,353        r03_units_kept.rst
+04     4ed6490+    global route     -1        -0.002    +10       0         n/a    n/a           r04_clock_tree_global_route.rst
 =====  ==========  ===============  ========  ========  ========  ========  =====  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
