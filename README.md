@@ -33,7 +33,9 @@ macros rest on their typical-only Liberty and are estimates.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, `0390f93` |
 | coverage | 90% of lines and branches | 99.3% lines, 98.0% branches | `signoff --only coverage`, `0390f93` |
 | four-state reset run | no control output unknown after reset | passes on the synthesized netlist | `scripts/four_state.sh`, `8fbf7a3` |
-| hold, clock tree, routing, IR drop, DRC, LVS | sign-off | not run on a routed database yet | |
+| clock tree and global route | no overflow, setup and hold met at SS and FF | 0 overflow, -1 ps setup at SS, hold +19 ps SS and +10 ps FF | run 04, on run 02's placement |
+| core clock skew | built tree, macro pins near the flops' mean | 113 ps SS, 68 ps FF; macro pins within 38 ps of the mean | run 04 |
+| detailed routing, IR drop, DRC, LVS, whole sign-off | sign-off | not run yet | |
 | Vt mix | SLVT at most 25%, RVT at least 35% | not run yet | |
 
 ## What is closed and what is open
@@ -47,10 +49,12 @@ Open items:
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
   `biu:goals:bench_step_cycles` stays on `signoff/pending` (547 cycles against
   the one-lane limit of 576).
-- The clock tree, routing and GDS stages are being brought up
-  (`flow/scripts/cts.tcl` and the stages after it are not yet part of
-  `make`), so no whole `signoff run`, leakage recovery or hand-off view
-  exists yet.
+- The clock tree and global route stages have run once, on run 02's
+  placement (run 04). They, and the detailed routing, filler and GDS stages
+  that are written but not yet run, are not part of `make` yet, so no routed
+  database, whole `signoff run`, leakage recovery or hand-off view exists.
+- Seven clock pins of the force drain's output register see 61 ps of slew at
+  TT after the tree, over the 60 ps limit (run 04).
 - Known test weaknesses: the mutants' three survivors are argued, not proved,
   to change no output; one phase of the configuration unit test (core clock
   edges coinciding with fabric edges, with late synchronizers) shows an ERROR
