@@ -168,7 +168,8 @@ they abut.
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout.
+The hand-off views are listed below. They are not built yet, because the
+block has not been routed to a final database.
 
 ==============  ==============================  =========================================
 view            corner or mode                  use
