@@ -74,7 +74,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, the unit benches, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement and
 scan stitching with the floorplan and scan check, and `signoff run --early`
-on the stitched database. It ends with a line `N passed, N failed`.
+on the stitched database. It ends with a line `N passed, N failed`, and
+takes about 40 minutes on 15 cores (8 passed, 0 failed in a fresh clone of
+commit `1a561ff`).
 
 | command | result |
 |---|---|
