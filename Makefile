@@ -4,7 +4,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES := 8
+PYTHON_EXE ?= python3
 BUILD := build/flow
 
 export FLOW_HOME
@@ -30,57 +31,110 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(RTL) flow/config.mk constraints/biu_func.sdc
+# Each stage depends on a stamp of its inputs' content and settings, which
+# scripts/stamp.sh rewrites only when that changes
+define inputs
+$(BUILD)/$(1).inputs: FORCE
+	@mkdir -p $(BUILD)
+	@bash scripts/stamp.sh $$@ $(2)
+endef
+
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/scripts/synth_keep.tcl constraints/biu_func.sdc
+$(eval $(call inputs,1_synth,$(SYNTH_INPUTS)))
+
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.inputs
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.v
 
-# Physical stages, each from the database of the one before
+# Physical stages, each from the database of the one before. The thread
+# count is pinned, since the placer and router give other results with
+# other counts.
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
-STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/settings.tcl
+STAGE_SCRIPTS := flow/scripts/load.tcl flow/scripts/settings.tcl constraints/biu_func.sdc NUM_CORES=$(NUM_CORES)
 
 define stage
 	mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log
 endef
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(STAGE_SCRIPTS)
+$(eval $(call inputs,2_floorplan,flow/scripts/floorplan.tcl flow/scripts/pins.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.odb $(BUILD)/2_floorplan.inputs
 	$(call stage,floorplan)
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scripts/scan_swap.tcl $(STAGE_SCRIPTS)
+$(eval $(call inputs,3_scan,flow/scripts/scan_swap.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb $(BUILD)/3_scan.inputs
 	$(call stage,scan_swap)
 
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/scripts/pdn.tcl $(STAGE_SCRIPTS)
+$(eval $(call inputs,4_pdn,flow/scripts/pdn.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(BUILD)/4_pdn.inputs
 	$(call stage,pdn)
 
-# CI places for routability alone. The mode is kept in a file, so that a
-# change of mode places again.
+# CI places for routability alone, which takes a third of the time
 BIU_GPL_TIMING_DRIVEN ?= 1
 export BIU_GPL_TIMING_DRIVEN
 
-$(BUILD)/5_global_place.mode: FORCE
-	@mkdir -p $(BUILD)
-	@echo $(BIU_GPL_TIMING_DRIVEN) | cmp -s - $@ || echo $(BIU_GPL_TIMING_DRIVEN) > $@
-
-$(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(BUILD)/5_global_place.mode flow/scripts/global_place.tcl flow/scripts/pins.tcl constraints/biu_func.sdc $(STAGE_SCRIPTS)
+$(eval $(call inputs,5_global_place,flow/scripts/global_place.tcl flow/scripts/pins.tcl $(STAGE_SCRIPTS) BIU_GPL_TIMING_DRIVEN=$(BIU_GPL_TIMING_DRIVEN)))
+$(BUILD)/5_global_place.odb: $(BUILD)/4_pdn.odb $(BUILD)/5_global_place.inputs
 	$(call stage,global_place)
 
 # Scan chains are stitched by location once the flops are placed
-$(BUILD)/5_scan_stitch.odb: $(BUILD)/5_global_place.odb flow/scripts/scan_stitch.tcl
+$(eval $(call inputs,5_scan_stitch,flow/scripts/scan_stitch.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/5_scan_stitch.odb: $(BUILD)/5_global_place.odb $(BUILD)/5_scan_stitch.inputs
 	mkdir -p $(BUILD)/logs
 	SCAN_INPUT_DB=$< SCAN_OUTPUT_DB=$@ $(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/5_scan_stitch.log
 
-$(BUILD)/6_resize.odb: $(BUILD)/5_scan_stitch.odb flow/scripts/resize.tcl $(STAGE_SCRIPTS)
+$(eval $(call inputs,6_resize,flow/scripts/resize.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/6_resize.odb: $(BUILD)/5_scan_stitch.odb $(BUILD)/6_resize.inputs
 	$(call stage,resize)
 
-$(BUILD)/7_detail_place.odb: $(BUILD)/6_resize.odb flow/scripts/detail_place.tcl $(STAGE_SCRIPTS)
+$(eval $(call inputs,7_detail_place,flow/scripts/detail_place.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/7_detail_place.odb: $(BUILD)/6_resize.odb $(BUILD)/7_detail_place.inputs
 	$(call stage,detail_place)
+
+# Clock tree, routing, filler and the post-route repair
+TIMING_SCRIPTS := flow/scripts/timing_summary.tcl flow/scripts/clock_slew.tcl
+
+$(eval $(call inputs,8_cts,flow/scripts/cts.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/8_cts.odb: $(BUILD)/7_detail_place.odb $(BUILD)/8_cts.inputs
+	$(call stage,cts)
+
+$(eval $(call inputs,9_global_route,flow/scripts/global_route.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb $(BUILD)/9_global_route.inputs
+	$(call stage,global_route)
+
+$(eval $(call inputs,10_detail_route,flow/scripts/detail_route.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb $(BUILD)/10_detail_route.inputs
+	$(call stage,detail_route)
+
+$(eval $(call inputs,11_final,flow/scripts/final.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/11_final.odb: $(BUILD)/10_detail_route.odb $(BUILD)/11_final.inputs
+	$(call stage,final)
+
+$(eval $(call inputs,12_eco,flow/scripts/eco.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/12_eco.odb: $(BUILD)/11_final.odb $(BUILD)/12_eco.inputs
+	$(call stage,eco)
+
+# The hand-off database, netlist and GDS, with cells as instances
+$(eval $(call inputs,biu_final,flow/scripts/stream_gds.py))
+$(BUILD)/biu_final.gds: $(BUILD)/12_eco.odb $(BUILD)/biu_final.inputs
+	cp $(BUILD)/12_eco.odb $(BUILD)/biu_final.odb
+	cp $(BUILD)/12_eco.v $(BUILD)/biu_final.v
+	cp $(BUILD)/12_eco.def $(BUILD)/biu_final.def
+	BIU_DEF=$(BUILD)/biu_final.def BIU_GDS=$(BUILD)/biu_final.tmp.gds $(PYTHON_EXE) flow/scripts/stream_gds.py 2>&1 | tee $(BUILD)/logs/biu_final_gds.log
+	mv $(BUILD)/biu_final.tmp.gds $@
 
 floorplan: $(BUILD)/4_pdn.odb
 
 place: $(BUILD)/7_detail_place.odb
 
-.PHONY: FORCE
+cts: $(BUILD)/8_cts.odb
+
+route: $(BUILD)/10_detail_route.odb
+
+final: $(BUILD)/biu_final.gds
+
+.PHONY: cts route final FORCE
 FORCE:
 
 # Checks and reports
@@ -106,3 +160,9 @@ flow-ci:
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) bash scripts/ci.sh
+
+# Sign-off: the level from the sources to GDS, the project's reports and
+# scripts on it, and the signoff command on the whole configuration
+.PHONY: signoff
+signoff:
+	mkdir -p $(BUILD) && BUILD=$(BUILD) bash scripts/signoff.sh 2>&1 | tee $(BUILD)/signoff.log

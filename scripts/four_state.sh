@@ -6,8 +6,8 @@ set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 if [[ $# -gt 0 ]]; then
   netlist=$1
-elif [[ -f $root/build/flow/6_final.v ]]; then
-  netlist=$root/build/flow/6_final.v
+elif [[ -f $root/build/flow/biu_final.v ]]; then
+  netlist=$root/build/flow/biu_final.v
 else
   netlist=$root/build/flow/1_synth.v
 fi

@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
-netlist=${1:-$root/build/flow/6_final.v}
+netlist=${1:-$root/build/flow/biu_final.v}
 chains=${2:-$root/build/flow/scan_chains.txt}
 work=${SCAN_FLUSH_WORK:-$root/build/scan/flush}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7

@@ -442,7 +442,10 @@ foreach inst [$block getInsts] {
 verdict "[llength $flops] scan flops enabled by scan_en" $problems
 
 # Chains: from scan_in[n] through scan inputs to scan_out[n], balanced
-proc next_in_chain {net} {
+
+# Find the next scan input, lockup latch or scan output on a net, also
+# behind the buffers that repair put on it
+proc next_in_chain {net {depth 0}} {
   foreach kind {SI D} pattern {^SDF ^DLL} {
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq $kind && [regexp $pattern [[[$iterm getInst] getMaster] getName]]} {
@@ -455,9 +458,15 @@ proc next_in_chain {net} {
       return [list port $bterm]
     }
   }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      return [list pin $iterm]
+  if {$depth < 8} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        set found [next_in_chain [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
     }
   }
   return {}
@@ -499,11 +508,12 @@ if {!$stitched} {
         break
       }
       dict set seen [$inst getName] 1
-      set output [expr {[regexp {^SDF} [[$inst getMaster] getName]] ? "QN" : ([regexp {^DLL} [[$inst getMaster] getName]] ? "Q" : "Y")}]
-      if {$output eq "QN"} {
+      if {[regexp {^SDF} [[$inst getMaster] getName]]} {
         incr length
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        set net [[$inst findITerm Q] getNet]
       }
-      set net [[$inst findITerm $output] getNet]
     }
     if {$end ne "scan_out\[$chain\]"} {
       lappend problems "chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]"

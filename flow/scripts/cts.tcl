@@ -2,13 +2,14 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
-load_stage 7_detail_place.odb
+source [file dirname [info script]]/clock_slew.tcl
+load_stage 7_detail_place.odb {ss ff tt}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate clock wires on M5. The platform's clock estimate of 51 ohm/um
-# is M2's, while the tree is routed on M4 to M7.
+# Estimate clock wires on M5 (19 ohm/um). The platform's clock estimate of
+# 51 ohm/um lies between M1 and M2, while the tree is routed on M4 to M7.
 set_wire_rc -clock -layer M5
 
 # Take the macro clock pins off the clock nets. The tree builder would put
@@ -46,24 +47,6 @@ proc tree_nets {port} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Return the nets of a clock tree below its port, through buffers and clock
-# gates
-proc clock_nets {port} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set cell [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} $cell] && [[$iterm getMTerm] getName] in {A CLK}} {
-        set output [[$iterm getInst] findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
         }
       }
     }
@@ -191,59 +174,17 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/biu_func.sdc
 estimate_parasitics -placement
 
-# Upsize the drivers of flop clock pins whose slew is over 60 ps at the
-# slow corner. Sign-off holds clock pins to 60 ps at the typical corner, and
-# the tree builder's clusters came within 2 ps of that.
-set slow_slew_limit 60.0
-set next_size {
-  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
-  BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
-  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
-  ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
-}
-for {set round 1} {$round <= 4} {incr round} {
-  set slow_drivers {}
-  foreach clock {core_clk fab_clk} {
-    foreach net [clock_nets $clock] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![dict exists $next_size [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      foreach load [$net getITerms] {
-        set master [[$load getInst] getMaster]
-        if {![$load isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-          continue
-        }
-        set vertex [lindex [[sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] vertices] 0]
-        set slew 0.0
-        foreach edge {rise fall} {
-          set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list [sta::find_scene ss]] max 0 3])}]
-        }
-        if {$slew > $slow_slew_limit} {
-          lappend slow_drivers [$driver getInst]
-          break
-        }
-      }
-    }
-  }
-  if {![llength $slow_drivers]} {
-    break
-  }
-  foreach inst $slow_drivers {
-    set larger [dict get $next_size [[$inst getMaster] getName]]
-    puts "Upsizing [$inst getName] from [[$inst getMaster] getName] to $larger"
-    $inst swapMaster [[ord::get_db] findMaster $larger]
-  }
-  estimate_parasitics -placement
-}
+# Fix the flop clock pins whose slew is over the sign-off limit of 60 ps at
+# the typical corner, less a margin for the step from placement estimates to
+# routed wires
+repair_clock_slew 52.0 {estimate_parasitics -placement}
 report_corner_timing "Timing after the tree, before repair"
 foreach scene {ss ff} {
   report_clock_skew -scenes $scene
 }
 
-# Repair setup, then hold at both corners. The hold margin covers the step
-# from placement estimates to extracted wires.
+# Repair setup, then hold at every loaded corner. The hold margin covers the
+# step from placement estimates to extracted wires.
 step "Repairing setup"
 repair_timing -setup -repair_tns 100 -verbose
 step "Repairing hold"

@@ -14,7 +14,6 @@ step "Routing in detail"
 set drc_report $build/reports/10_route_drc.rpt
 detailed_route \
   -output_drc $drc_report \
-  -output_maze $build/reports/10_maze.log \
   -verbose 1
 
 # Check antennas. The kit has no antenna rules and no diode cell, so any

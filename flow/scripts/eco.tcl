@@ -87,25 +87,42 @@ dict for {name pins} [net_pins] {
 }
 puts "Nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $build/reports/12_congestion.rpt
-step "Routing the changed nets"
-set drc_report $build/reports/12_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-if {$violations || ![design_is_routed -verbose]} {
-  write_db $build/12_eco_failed.odb
-  error "the repair's route left $violations violations or open nets"
+if {$rerouted} {
+  step "Routing the changed nets"
+  set drc_report $build/reports/12_route_drc.rpt
+  detailed_route -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  if {$violations || ![design_is_routed -verbose]} {
+    write_db $build/12_eco_failed.odb
+    error "the repair's route left $violations violations or open nets"
+  }
+} else {
+  puts "The repair changed no cell, so nothing is routed again"
 }
 
 # Fill the rows again and write the results
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach flavor {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 save_stage 12_eco.odb
 write_def $build/12_eco.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/12_eco.v
 
 # Time the repaired wires
 define_process_corner -ext_model_index 0 X

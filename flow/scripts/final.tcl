@@ -19,9 +19,14 @@ proc count_cells {pattern} {
 }
 
 # Fill every gap in the rows. The one-site filler closes any gap, and the
-# taps stay where they are.
+# taps stay where they are. The placer takes fillers of each Vt flavor, to
+# continue the implant of the cells beside them.
+set fillers {}
+foreach flavor {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set taps [count_cells TAPCELL*]
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement $fillers
 check_placement -verbose
 puts "Fillers [count_cells FILLER*], taps $taps"
 if {[count_cells TAPCELL*] != $taps} {

@@ -31,43 +31,61 @@ global_placement -skip_io -density $density
 step "Placing pins"
 place_biu_pins
 
-# Build the scan enable tree by location, with one buffer for each bin of
-# scan flops, one for each bin of those buffers and a root. The netlist is edited in odb
-# because the resizer spends hours on a net with twenty thousand loads.
-proc buffer_by_location {net_name bin level} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set net [$block findNet $net_name]
-  set bins {}
+# Build the scan enable tree by location, level by level up to one root,
+# with one buffer for each group of at most 16 loads in a bin and bins four
+# times wider at each level. Above the scan flops the wires are long, so the
+# buffers are stronger there. The netlist is edited in odb because the
+# resizer spends hours on a net with twenty thousand loads.
+proc net_loads {net} {
+  set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      dict lappend bins "[expr {$x / ($bin * $dbu)}] [expr {$y / ($bin * $dbu)}]" $iterm
+      lappend loads $iterm
     }
+  }
+  return $loads
+}
+
+proc buffer_by_location {net bin level} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [expr {$level == 1 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
+  set bins {}
+  foreach iterm [net_loads $net] {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {$x / ($bin * $dbu)}] [expr {$y / ($bin * $dbu)}]" [list $x $y $iterm]
   }
   set index 0
-  dict for {key iterms} $bins {
-    lassign $key column row
-    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
-    set output [odb::dbNet_create $block scan_en_${level}_$index]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
+  dict for {key loads} $bins {
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 16} {
+      set group [lrange $loads $first [expr {$first + 15}]]
+      set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+      set output [odb::dbNet_create $block scan_en_${level}_$index]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {int(($column + 0.5) * $bin * $dbu)}] [expr {int(($row + 0.5) * $bin * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    incr index
   }
-  puts "Buffered $net_name by $index buffers on $bin um bins"
+  puts "Buffered [$net getName] by $index buffers on $bin um bins"
 }
 
 step "Buffering the scan enable"
-buffer_by_location scan_en 10 1
-buffer_by_location scan_en 60 2
-buffer_by_location scan_en 1000 3
+set scan_enable [[$block findBTerm scan_en] getNet]
+set bin 10
+for {set level 1} {[llength [net_loads $scan_enable]] > 1} {incr level} {
+  buffer_by_location $scan_enable $bin $level
+  set bin [expr {4 * $bin}]
+}
 
 # Place for timing and routability, or in CI for routability alone, which
 # takes a third of the time
