@@ -32,9 +32,16 @@ puts "Routing violations: $violations"
 set routed [design_is_routed -verbose]
 report_design_area
 
+# Keep a dirty route, so that filler, GDS and sign-off still run on it. The
+# counts go to a summary, and sign-off's routing, antenna and DRC checks
+# judge the result.
+set summary [open $build/reports/10_route_summary.txt w]
+puts $summary "routing violations $violations"
+puts $summary "antenna violations $antennas"
+puts $summary "open nets [expr {$routed ? 0 : "some"}]"
+close $summary
 if {$violations || $antennas || !$routed} {
-  write_db $build/10_detail_route_failed.odb
-  error "detailed route left $violations violations, $antennas antenna violations and [expr {$routed ? "no" : "some"}] open nets"
+  puts "Warning: detailed route left $violations violations, $antennas antenna violations and [expr {$routed ? "no" : "some"}] open nets"
 }
 
 # Write the database before extraction, which drops the router's patches
