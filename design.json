@@ -74,7 +74,8 @@
       "+test=reset_random +seed=6",
       "+test=random +seed=7",
       "+test=random +seed=8",
-      "+test=edges +seed=9"
+      "+test=edges +seed=9",
+      "+test=reset_short +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

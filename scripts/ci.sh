@@ -32,6 +32,9 @@ step unit_scatter bash tests/unit/run_scatter.sh
 step unit_pair_intake bash tests/unit/run_pair_intake.sh
 step unit_config bash tests/unit/run_config.sh
 
+# Proofs for the surviving mutants
+step mutant_proofs bash tests/mutants/prove_survivors.sh
+
 # Sign-off of the sources
 step signoff_function signoff run signoff/biu.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 

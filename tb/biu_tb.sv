@@ -2765,6 +2765,103 @@ module biu_tb;
     run_steps(0, case_steps - 1);
   endtask
 
+  // Test: core resets shorter than the minimum, each inside the handshake of the one before
+
+  // Pull core_rst_n low for the minimum, then for only a few cycles, gap cycles after the first
+  // ends, under WORD_COUNT writes of distinct values spaced by idle cycles. The second reset is
+  // below the minimum on purpose. The crossing still answers it before the core takes requests
+  // again, so a write that ended with ERROR leaves no trace, and WORD_COUNT ends at zero or at a
+  // value whose write ended OKAY.
+  task automatic short_core_reset(int phase, int gap, int low_cycles, int spacing);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit response;
+    bit aborted;
+    bit writing;
+    bit accepted [257];
+    int id;
+    int writes;
+    int errors;
+
+    writing = 1'b1;
+    writes = 0;
+    errors = 0;
+    foreach (accepted[n]) begin
+      accepted[n] = 1'b0;
+    end
+    fork
+      begin
+        while (writes < 2) begin
+          @(posedge core_clk);
+        end
+        wait_core_cycles(phase);
+        core_reset(core_reset_min_ns());
+        wait_core_cycles(gap);
+        #(core_period * 0.25);
+        core_reset_now(low_cycles * core_period);
+        writing = 1'b0;
+      end
+      begin
+        while (writing) begin
+          value = 32'(1 + writes % 256);
+          id = ahb_issue(1'b1, HTRANS_NONSEQ, 1'b1, HSIZE_WORD, ADDR_WORD_COUNT, value, spacing);
+          ahb_wait(id, data, response, aborted);
+          writes++;
+          if (response) begin
+            errors++;
+          end else if (!aborted) begin
+            accepted[value] = 1'b1;
+          end
+        end
+      end
+    join
+    core_abort = 1'b0;
+    wait_core_ready();
+    ahb_read(ADDR_WORD_COUNT, data, response, aborted);
+    if (trace) begin
+      $display("short core reset of %0d cycles, phase %0d, gap %0d, spacing %0d: %0d writes, %0d refused, WORD_COUNT %0d",
+               low_cycles, phase, gap, spacing, writes, errors, data);
+    end
+    if (response || aborted || data > 256 || (data != 0 && !accepted[data])) begin
+      fail("short_core_reset", $sformatf("%0d cycles, phase %0d, gap %0d, spacing %0d: WORD_COUNT 0x%08h (response %b) after %0d writes",
+                                         low_cycles, phase, gap, spacing, data, response, writes));
+    end else if (errors == 0 || errors == writes) begin
+      fail("short_core_reset", $sformatf("%0d cycles, phase %0d, gap %0d, spacing %0d: %0d of %0d writes ended with ERROR",
+                                         low_cycles, phase, gap, spacing, errors, writes));
+    end else begin
+      pass("short_core_reset");
+    end
+  endtask
+
+  task automatic test_reset_short();
+    int points;
+    int errors_before;
+
+    require("short_core_reset");
+
+    // Start the short reset in each cycle in which the crossing's reply to the first reset can
+    // still be high, at each of the five phases of a 1 ns edge against a 2.5 ns one
+    points = 0;
+    /* verilator unroll_disable */
+    for (int low_cycles = 1; low_cycles <= 2; low_cycles++) begin
+      /* verilator unroll_disable */
+      for (int phase = 0; phase < 5; phase++) begin
+        errors_before = error_count;
+        /* verilator unroll_disable */
+        for (int gap = 4; gap < 12; gap++) begin
+          /* verilator unroll_disable */
+          for (int spacing = 0; spacing < 4; spacing++) begin
+            short_core_reset(phase, gap, low_cycles, spacing);
+            points++;
+          end
+        end
+        $display("short core resets of %0d cycles at phase %0d: %0d errors", low_cycles, phase,
+                 error_count - errors_before);
+      end
+    end
+    $display("short core resets: %0d points", points);
+  endtask
+
   // Main
 
   initial begin : main
@@ -2797,6 +2894,7 @@ module biu_tb;
       "reset_random": test_reset_random();
       "random": test_random();
       "edges": test_edges();
+      "reset_short": test_reset_short();
       default: fail("plusargs", $sformatf("unknown test %s", test_name));
     endcase
     wait_core_cycles(10);
