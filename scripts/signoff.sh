@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Sign-off of the level: builds it from the sources to GDS, then runs the
-# project's scripts on the final netlist and layout, and the signoff
+# project's scripts on the final netlist and layout beside the signoff
 # command on the whole configuration. Every step runs; the script fails if
 # any of them fails.
 
@@ -9,47 +9,78 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/flow}
 out=${SIGNOFF_OUT:-build/signoff}
+logs=$BUILD/reports/signoff_steps
 passed=0
 failed=0
 failures=()
 start=$SECONDS
 
-step() {
+# Record the end of one step
+finish() {
   local name=$1
-  shift
-  echo "signoff: ${name}: $*"
-  local begin=$SECONDS
-  if "$@"; then
+  local status=$2
+  local seconds=$3
+  if [[ $status -eq 0 ]]; then
     passed=$((passed + 1))
-    echo "signoff: ${name} passed ($((SECONDS - begin)) s)"
+    echo "signoff: ${name} passed (${seconds} s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "signoff: ${name} FAILED ($((SECONDS - begin)) s)"
+    echo "signoff: ${name} FAILED (${seconds} s)"
   fi
 }
 
-mkdir -p "$BUILD/reports"
-
-# The level, from the sources to GDS. Nothing after it can run without it.
-step build make --no-print-directory final
+# Build the level from the sources to GDS. Nothing after it can run without it.
+echo "signoff: build: make final"
+begin=$SECONDS
+make --no-print-directory final
+finish build $? $((SECONDS - begin))
 if [[ ! -f $BUILD/biu_final.gds ]]; then
   echo "signoff: no GDS was built, so nothing else runs"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
-# Own scripts on the final netlist and database
-openroad_run() {
-  BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 8 "$1" 2>&1 | tee "$2"
-}
-step clocks openroad_run flow/scripts/report_clocks.tcl "$BUILD/reports/biu_final_clocks.txt"
-step cells openroad_run flow/scripts/report_cells.tcl "$BUILD/reports/biu_final_cells.txt"
-step scan_flush bash scripts/scan_flush.sh "$BUILD/biu_final.v" "$BUILD/scan_chains.txt"
-step four_state bash scripts/four_state.sh "$BUILD/biu_final.v"
+# Start the project's scripts on the final netlist and database
+rm -rf "$logs"
+mkdir -p "$logs"
+names=(clocks cells scan_flush four_state)
+commands=(
+  "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 4 flow/scripts/report_clocks.tcl"
+  "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 2 flow/scripts/report_cells.tcl"
+  "bash scripts/scan_flush.sh $BUILD/biu_final.v $BUILD/scan_chains.txt"
+  "bash scripts/four_state.sh $BUILD/biu_final.v"
+)
+pids=()
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  echo "signoff: ${name}: ${commands[$index]} (log in $logs/$name.log)"
+  (
+    begin=$SECONDS
+    bash -c "${commands[$index]}" > "$logs/$name.log" 2>&1
+    echo "$? $((SECONDS - begin))" > "$logs/$name.status"
+  ) &
+  pids+=($!)
+done
 
-# The signoff command on the whole configuration, both modes, every corner
-step signoff signoff run signoff/biu.toml --out "$out"
+# Run the signoff command on the whole configuration, both modes, every corner
+echo "signoff: signoff: signoff run signoff/biu.toml --out $out"
+begin=$SECONDS
+signoff run signoff/biu.toml --out "$out"
+finish signoff $? $((SECONDS - begin))
+
+# Collect the scripts
+wait "${pids[@]}"
+for name in "${names[@]}"; do
+  if [[ -f $logs/$name.status ]]; then
+    read -r status seconds < "$logs/$name.status"
+  else
+    status=1
+    seconds=0
+  fi
+  tail -n 5 "$logs/$name.log"
+  finish "$name" "$status" "$seconds"
+done
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
