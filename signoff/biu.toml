@@ -2,10 +2,15 @@ include = "signoff/biu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database and GDS. Run with -D final=11_final to judge the
+# routed database before the post-route repair.
+[vars]
+final = "biu_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/biu_final.odb"
-gds = "build/flow/biu_final.gds"
+odb = "build/flow/$final.odb"
+gds = "build/flow/$final.gds"
 
 [[mode]]
 name = "func"
