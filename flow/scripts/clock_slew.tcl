@@ -112,13 +112,30 @@ proc repair_clock_slew {limit estimate} {
     }
     foreach inst $slow_drivers {
       set cell [[$inst getMaster] getName]
+      set loads 0
+      foreach iterm [[[$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]] getNet] getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
       if {[dict exists $next_size $cell]} {
         puts "Upsizing [$inst getName] from $cell to [dict get $next_size $cell]"
         $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $cell]]
-      } elseif {[string match BUF* $cell]} {
+        continue
+      }
+      if {[string match BUF* $cell] && $loads >= 4} {
         split_buffer $inst
+        continue
+      }
+
+      # A largest buffer with few loads is slow because its input is, so
+      # its own driver is upsized instead
+      set parent [[[$inst findITerm [expr {[string match ICG* $cell] ? "CLK" : "A"}]] getNet] getFirstOutput]
+      if {$parent ne "NULL" && [dict exists $next_size [[[$parent getInst] getMaster] getName]]} {
+        set parent [$parent getInst]
+        set parent_cell [[$parent getMaster] getName]
+        puts "Upsizing [$parent getName] from $parent_cell to [dict get $next_size $parent_cell], ahead of [$inst getName]"
+        $parent swapMaster [[ord::get_db] findMaster [dict get $next_size $parent_cell]]
       } else {
-        puts "Warning: [$inst getName] ($cell) cannot be upsized"
+        puts "Warning: [$inst getName] ($cell, $loads loads) and its driver cannot be upsized"
       }
     }
     eval $estimate

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/clock_slew.tcl
+source [file dirname [info script]]/clock_balance.tcl
 load_stage 7_detail_place.odb {ss ff tt}
 
 set block [ord::get_db_block]
@@ -172,6 +173,15 @@ check_placement -verbose
 # the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $root/constraints/biu_func.sdc
+estimate_parasitics -placement
+
+# Balance the gated branches at the slow corner, then legalize the delay
+# buffers
+step "Balancing the gated branches"
+foreach pass {1 2} {
+  balance_gates core_clk ss BUFx4_ASAP7_75t_R {estimate_parasitics -placement}
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Fix the flop clock pins whose slew is over the sign-off limit of 60 ps at
