@@ -95,7 +95,7 @@ $(BUILD)/7_detail_place.odb: $(BUILD)/6_resize.odb $(BUILD)/7_detail_place.input
 # Clock tree, routing, filler and the post-route repair
 TIMING_SCRIPTS := flow/scripts/timing_summary.tcl flow/scripts/clock_slew.tcl
 
-$(eval $(call inputs,8_cts,flow/scripts/cts.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(eval $(call inputs,8_cts,flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/scripts/scan_restitch.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
 $(BUILD)/8_cts.odb: $(BUILD)/7_detail_place.odb $(BUILD)/8_cts.inputs
 	$(call stage,cts)
 

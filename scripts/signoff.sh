@@ -30,11 +30,16 @@ finish() {
   fi
 }
 
-# Build the level from the sources to GDS. Nothing after it can run without it.
-echo "signoff: build: make final"
-begin=$SECONDS
-make --no-print-directory final
-finish build $? $((SECONDS - begin))
+# Build the level from the sources to GDS, unless SIGNOFF_BUILD=0 asks to
+# judge the build folder as it is. Nothing after it can run without the GDS.
+if [[ ${SIGNOFF_BUILD:-1} != 0 ]]; then
+  echo "signoff: build: make final"
+  begin=$SECONDS
+  make --no-print-directory final
+  finish build $? $((SECONDS - begin))
+else
+  echo "signoff: build: skipped, judging $BUILD as it is"
+fi
 if [[ ! -f $BUILD/biu_final.gds ]]; then
   echo "signoff: no GDS was built, so nothing else runs"
   echo "0 passed, 1 failed"

@@ -4,6 +4,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/clock_slew.tcl
 source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/scan_restitch.tcl
 load_stage 7_detail_place.odb {ss ff tt}
 
 set block [ord::get_db_block]
@@ -188,6 +189,12 @@ estimate_parasitics -placement
 # the typical corner, less a margin for the step from placement estimates to
 # routed wires
 repair_clock_slew 52.0 {estimate_parasitics -placement}
+
+# Reorder the scan chains along the built tree
+step "Reordering the scan chains"
+restitch_scan_chains $scan_chains $build/scan_chains.txt
+estimate_parasitics -placement
+
 report_corner_timing "Timing after the tree, before repair"
 foreach scene {ss ff} {
   report_clock_skew -scenes $scene
