@@ -12,7 +12,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 02     4ed6490     detail place     +43       0         +20       n/a       n/a      20,532        r02_first_placement.rst
 03     4bbe989+    detail place     +83       0         +21       n/a       n/a      16,353        r03_units_kept.rst
 04     4ed6490+    global route     -1        -0.002    +10       0         n/a      n/a           r04_clock_tree_global_route.rst
-05     5071368     detail route     +1        0         -53       0         1,334+   19,135        r05_first_full_pass.rst
+05     5071368     detail route     +1        0         -53       0         2+       19,135        r05_first_full_pass.rst
 06     913e3ad     clock tree       +7        0         +7        0         n/a      19,032        r06_gated_branch_balance.rst
 07     913e3ad+    clock tree       +8        0         +7        n/a       n/a      18,459        r07_scan_reorder.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
@@ -20,4 +20,5 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
 its record names. Figures before detailed routing use the flow's parasitic
 estimates. Run 05 had not finished detailed routing when its row was
-written, and its DRC figure is the router's count in its 3rd iteration.
+written, and its DRC figure is the router's count from its 4th iteration
+on.

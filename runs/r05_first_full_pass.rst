@@ -13,7 +13,7 @@ Stage times
 -----------
 
 ``make signoff`` started at 08:20 and was still in detailed routing five
-hours later, so its whole time is not known. The stages took:
+and a half hours later, so its whole time is not known. The stages took:
 
 ==================  ========  =====================================
 stage               minutes   note
@@ -25,7 +25,7 @@ scan stitch         0.1       16 chains of 899 or 900 flops
 resize, legalize    4
 clock tree          41        hold repair 25 minutes
 global route        28
-detailed route      over 240      not finished, see below
+detailed route      over 230      not finished, see below
 final               not run
 post-route repair   not run
 GDS                 not run
@@ -121,7 +121,9 @@ iteration, from ``10_detail_route.log``::
    0th iteration   22,820 violations   51.2 minutes
    1st iteration    3,275 violations   71.5 minutes
    2nd iteration    2,486 violations   44.1 minutes
-   3rd iteration    1,334 violations at 60%
+   3rd iteration      115 violations   29.2 minutes
+   4th iteration        2 violations    4.5 minutes
+   5th to 16th          2 violations   about 1 to 6 minutes each
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V6     M7
    CutSpcTbl            0      0      0      0     48      0     38      0      2      0
@@ -130,13 +132,23 @@ iteration, from ``10_detail_route.log``::
    Recheck              1    107      0     82      0      9      0      0      0      0
    Short                0    119      1     97      0     10      0      3      0      0
    eolKeepOut           0    984      0    108      0     55      0      6      0      0
+   (after the 2nd iteration)
 
-Most of what is left is M2 end-of-line keep-out and M3 spacing in the
-standard-cell area, where 594,000 vias land on M2. The route had not ended
-when this record was written, so its final count, the extracted timing,
-filler, the GDS and the whole ``signoff run`` are not part of run 05. The
-11,457 hold buffers of the clock tree stage added to the pin density that
-the router fights here, and run 07's reordered chains remove most of them.
+   Viol/Layer          M4
+   Metal Spacing        2
+   (after the 4th iteration)
+
+After the 2nd iteration most of what was left was M2 end-of-line keep-out
+and M3 spacing in the standard-cell area, where 594,000 vias land on M2.
+The 3rd and 4th iterations cleared all but two M4 spacing violations,
+which the router's later iterations (guide tiles and stubborn tiles) did
+not clear. The router goes on to its iteration limit while any violation
+is left, at one to six minutes an iteration, so the stage had not ended
+when this record was written, 3.9 hours after it started. Its database,
+the extracted timing, filler, the GDS and the whole ``signoff run`` are
+therefore not part of run 05. The 11,457 hold buffers of the clock tree
+stage added to the pin density that the router fought here, and run 07's
+reordered chains remove most of them.
 
 Sign-off
 --------
@@ -156,3 +168,8 @@ Fixes that followed
 * ``cts.tcl`` balances the gated branches before repair (run 06).
 * ``cts.tcl`` reorders the scan chains along the built tree before repair
   (run 07).
+
+Still open from this run: an iteration limit for the detailed route, so
+that two stubborn violations cannot hold the stage for an hour or more, and
+the macro leaf drivers, which take their input from a leaf buffer up to
+99 um away and so clock the macros 30 to 66 ps after the flops at SS.

@@ -38,7 +38,7 @@ the flow's parasitic estimates, not sign-off's extraction.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivor 4 proved by `tests/mutants/prove_survivors.sh`, survivor 92 open | `signoff --only mutants`, `3b197bc` |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches, in CI | `signoff --only coverage`, `3b197bc` |
 | four-state reset run | no control output unknown after reset | passes on the synthesized netlist | `scripts/four_state.sh`, `8fbf7a3` |
-| detailed routing, IR drop, DRC, LVS, whole sign-off | sign-off | not reached: run 05 was still in detailed routing | run 05 |
+| detailed routing, IR drop, DRC, LVS, whole sign-off | sign-off | not reached: run 05 was still in detailed routing, with 2 router violations left | run 05 |
 | Vt mix | SLVT at most 25%, RVT at least 35% | 20.4% SLVT and 73.3% RVT by count, 16.4% and 79.3% by area, placed, before leakage recovery | `report_cells.tcl` on a trial placement of run 05's configuration |
 
 ## What is closed and what is open
@@ -48,8 +48,9 @@ from synthesis to GDS are in place, and `make signoff` runs them in one
 command. The design is not signed off, and no routed database exists yet.
 Open items:
 
-- Run 05, the first `make signoff`, reached detailed routing, which had
-  1,334 violations left in its 3rd iteration after 3.3 hours. It had not
+- Run 05, the first `make signoff`, reached detailed routing. The router was
+  down to 2 violations (M4 spacing) after its 4th iteration, 3.6 hours in,
+  and went on through its later iterations without clearing them. It had not
   finished when these records were written, so filler, the post-route
   repair, the GDS, the whole `signoff run` in both modes, the scan flush and
   four-state run on the final netlist, and the leakage recovery have not run
