@@ -11,6 +11,8 @@ limit=${MUTANTS_TIMEOUT:-1200}
 
 # To see the crossbar proof fail, point MUTANT_SED at a mutation that changes an output
 mutant_sed=${MUTANT_SED:-$here/survivor_4.sed}
+# and MUTANT92_SED at one that changes a bank output, such as bad_92.sed
+mutant92_sed=${MUTANT92_SED:-$here/survivor_92.sed}
 
 status=0
 
@@ -27,7 +29,7 @@ for tool in sby yosys yosys-smtbmc yices-smt2 z3 timeout diff; do
     exit 1
   fi
 done
-for file in "$mutant_sed" "$here/xbar_equivalence.sv" "$here/xbar_equivalence.sby" "$here/bank_idle_input.sv" \
+for file in "$mutant_sed" "$mutant92_sed" "$here/bank_add_gate.sv" "$here/bank_add_gate.sby" "$here/xbar_equivalence.sv" "$here/xbar_equivalence.sby" "$here/bank_idle_input.sv" \
             "$here/bank_idle_input.sby" "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" \
             "$root/rtl/biu_scatter_xbar.sv" "$root/rtl/biu_acc_bank.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.sv"; do
   if [ ! -f "$file" ]; then
@@ -89,8 +91,23 @@ cp "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" "$root/rtl/biu_acc_bank.
    "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$here/bank_idle_input.sv" "$here/bank_idle_input.sby" "$dir/"
 run_sby bank_idle_input "$dir"
 
+# Prove the bank against mutant 92
+dir=$out/survivor_92
+rm -rf "$dir"
+mkdir -p "$dir"
+cp "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" "$root/rtl/biu_acc_bank.sv" \
+   "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$here/bank_add_gate.sv" "$here/bank_add_gate.sby" "$dir/"
+sed -f "$mutant92_sed" "$root/rtl/biu_acc_bank.sv" > "$dir/biu_acc_bank_mutant.sv"
+changed=$(diff "$root/rtl/biu_acc_bank.sv" "$dir/biu_acc_bank_mutant.sv" | grep -c '^>')
+echo "prove_survivors: survivor_92: mutant made with $(basename "$mutant92_sed"), $changed lines changed"
+if [ "$changed" -ne 2 ] || ! grep -q '^module biu_acc_bank_mutant$' "$dir/biu_acc_bank_mutant.sv"; then
+  fail "the mutation did not apply as one changed line"
+fi
+run_sby bank_add_gate "$dir"
+
 if [ $status -eq 0 ]; then
   echo "prove_survivors: mutant 4 leaves every crossbar output that a bank reads unchanged"
+  echo "prove_survivors: mutant 92 leaves every bank output that the block reads unchanged"
   echo "PASS"
 else
   echo "FAIL"

@@ -35,7 +35,7 @@ the flow's parasitic estimates, not sign-off's extraction.
 | hold buffers | | 11,457 (run 05), 10,748 with gated branch balance (run 06), 2,901 with chains reordered along the tree (run 07), 2,734 routed (run 08), 2,841 after the tree (run 09) | runs 05 to 09 |
 | logic checks | size, structure, equivalence, RTL match, crossings, gate-level bench | every item passes on run 09's final netlist, and frozen (recovered against closed) 24 of 24 | run 09's whole sign-off run |
 | bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, `3b197bc` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivor 4 proved by `tests/mutants/prove_survivors.sh`, survivor 92 open | `signoff --only mutants`, `3b197bc` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 4 and 92 proved to leave every output that the block reads unchanged by `tests/mutants/prove_survivors.sh` (run in CI) | `signoff --only mutants`, `3b197bc`; proofs at the commit of this row |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches, in CI | `signoff --only coverage`, `3b197bc` |
 | four-state reset run | no control output unknown after reset | 1,219 core cycles, no unknown control output, on run 09's final netlist | `scripts/four_state.sh`, run 09 |
 | detailed routing | no violation | 2 router violations (M4 spacing at the upper memories' `rd_out[0]`, over the abutted memory below; the floorplan of `f53a913` moves them apart), no open net; sign-off's drc and lvs pass on run 09's repaired GDS; 184 minutes | runs 08, 09 |
@@ -76,11 +76,16 @@ The design is not signed off. Open items:
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
   `biu:goals:bench_step_cycles` stays on `signoff/pending` (547 cycles against
   the one-lane limit of 576).
-- Known test weaknesses: mutant 92 (bank 0's add gate enable) changes
-  `force_data` only while `force_valid` is low, where the interface leaves it
-  undefined, so no bench check can catch it. Mutant 4 is proved equivalent at
-  the crossbar's valid outputs by `tests/mutants/prove_survivors.sh`, but the
-  signoff command's own proof gives up on it. One phase of the configuration
+- Known test weaknesses: the signoff command's mutant run counts mutants 4
+  and 92 as survivors. Mutant 92 (reset inverted in a bank's add-stage clock
+  enable) changes `force_data` only while `force_valid` is low, where the
+  interface leaves it undefined, so no bench check can catch it;
+  `tests/mutants/prove_survivors.sh` proves by induction that it leaves the
+  bank's macro ports, flags and, once a drain has loaded it, its drained
+  value unchanged (seen to fail on `tests/mutants/bad_92.sed`). That a drain
+  request never meets an update in the same cycle is not proved there. Mutant
+  4 is proved equivalent at the crossbar's valid outputs by the same script,
+  but the signoff command's own proof gives up on it. One phase of the configuration
   unit test (core clock edges coinciding with fabric edges, with late
   synchronizers) shows an ERROR response after 8 wait states against the
   stated 7.
