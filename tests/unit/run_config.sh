@@ -44,10 +44,11 @@ build() {
 build sync "$rtl/biu_sync.sv"
 build late "$root/tests/unit/biu_sync_late.sv"
 
-# Run at several clock phases, each from a random start state
+# Run at several clock phases, each from a random start state. At 2250 ps
+# every fifth core edge falls on a fabric edge.
 status=0
 for name in sync late; do
-  for phase in 137 391 612 883; do
+  for phase in 137 391 612 883 2250; do
     for seed in 1 2; do
       log="$out/$name/phase${phase}_seed${seed}.log"
       echo "run_config: $name, core phase ${phase} ps, seed ${seed}"

@@ -13,7 +13,9 @@ module tb_config;
   localparam int FAB_RESET_CYCLES = 7;
   localparam int CORE_RESET_CYCLES = 16;
 
-  // Wait states of an access to core state
+  // Wait states of an access to core state: register accesses and table
+  // writes take WAITS_MIN or one more, table reads and ERROR responses from
+  // the core side up to WAITS_MAX
   localparam int WAITS_MIN = 5;
   localparam int WAITS_MAX = 7;
 
@@ -1234,10 +1236,10 @@ module tb_config;
     end
     $display("config: wait states register read %0d to %0d, register write %0d to %0d, table read %0d to %0d, table write %0d to %0d",
              minimum[0], maximum[0], minimum[1], maximum[1], minimum[2], maximum[2], minimum[3], maximum[3]);
-    check(minimum[0] >= WAITS_MIN && maximum[0] <= WAITS_MAX, "register read wait states");
-    check(minimum[1] >= WAITS_MIN && maximum[1] <= WAITS_MAX, "register write wait states");
+    check(minimum[0] >= WAITS_MIN && maximum[0] <= WAITS_MIN + 1, "register read wait states");
+    check(minimum[1] >= WAITS_MIN && maximum[1] <= WAITS_MIN + 1, "register write wait states");
     check(minimum[2] >= WAITS_MIN && maximum[2] <= WAITS_MAX, "table read wait states");
-    check(minimum[3] >= WAITS_MIN && maximum[3] <= WAITS_MAX, "table write wait states");
+    check(minimum[3] >= WAITS_MIN && maximum[3] <= WAITS_MIN + 1, "table write wait states");
   endtask
 
   task automatic test_back_to_back();

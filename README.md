@@ -85,10 +85,20 @@ The design is not signed off. Open items:
   value unchanged (seen to fail on `tests/mutants/bad_92.sed`). That a drain
   request never meets an update in the same cycle is not proved there. Mutant
   4 is proved equivalent at the crossbar's valid outputs by the same script,
-  but the signoff command's own proof gives up on it. One phase of the configuration
-  unit test (core clock edges coinciding with fabric edges, with late
-  synchronizers) shows an ERROR response after 8 wait states against the
-  stated 7.
+  but the signoff command's own proof gives up on it.
+- Closed: the configuration unit test's ERROR response after 8 wait states
+  (against the specified 6 or 7) came from its late synchronizer model, not
+  the RTL. Where a core edge falls on a fabric edge (core phase 2250 ps),
+  the simulator can order the edge before the change, which already takes
+  the change one edge late, and the model then drew a second time at the
+  next edge; no two-flop synchronizer takes a change two edges late. The
+  model now gives each change one draw, the bench checks each access kind
+  against its own range in the interface specification (register accesses
+  and table writes 5 or 6, where it allowed 7), and `run_config.sh` runs
+  the 2250 ps phase. With the old model the tightened bench fails at that
+  phase (ERROR after 8, register accesses after 7); with the new one a
+  sweep of 357 core phases (3 to 2,497 ps in steps of 7) with 6 seeds each
+  passed all 2,142 runs.
 
 ## RTL freeze
 
