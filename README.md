@@ -97,7 +97,7 @@ The design is not signed off. Open items:
   and table writes 5 or 6, where it allowed 7), and `run_config.sh` runs
   the 2250 ps phase. With the old model the tightened bench fails at that
   phase (ERROR after 8, register accesses after 7); with the new one a
-  sweep of 357 core phases (3 to 2,497 ps in steps of 7) with 6 seeds each
+  sweep of 357 core phases (3 to 2,495 ps in steps of 7) with 6 seeds each
   passed all 2,142 runs.
 
 ## RTL freeze
