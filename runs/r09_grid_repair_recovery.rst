@@ -280,6 +280,7 @@ check passed 13 of 13 on its placement. Its clock tree took 19.7 minutes
 (3,026 hold buffers, macro clock pins -20.1 to +41.6 ps from the flops'
 mean at SS, +0.1 ps setup after repair); global route had no overflow and
 left -0.9 ps setup at SS on one endpoint (+21.5 ps hold at SS, +5.6 ps at
-FF). Its placement differs from what 8 threads give, so a run from it has
-to keep ``NUM_CORES=4`` up to global route or start again from the
-floorplan.
+FF). A run from it was thought to need ``NUM_CORES=4`` up to global
+route, or a new start from the floorplan; run 11 then made every database
+from the floorplan to global route on 8 threads byte for byte equal to run
+10's (``r11_clean_signoff.rst``).

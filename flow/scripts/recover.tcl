@@ -136,7 +136,7 @@ foreach threshold $thresholds {
         if {[$pin is_top_level_port]} {
           continue
         }
-        set cell [get_full_name [$pin instance]]
+        set cell [db_name [$pin instance]]
         if {[dict exists $round $cell]} {
           lassign [dict get $round $cell] inst master
           $inst swapMaster $master

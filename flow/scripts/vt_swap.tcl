@@ -85,12 +85,20 @@ proc flavor_step {inst direction} {
   return $master
 }
 
+# The database's name of a timing instance. The timer's names drop the
+# escapes of hierarchical names with brackets (g_lane[0].u_bond_lane/...),
+# under which findInst finds nothing, so every procedure here names cells
+# as the database does.
+proc db_name {instance} {
+  return [[sta::sta_to_db_inst $instance] getName]
+}
+
 # The worst setup slack and the worst slew at each cell's outputs, in ps
 # (the constraints' unit), read for every cell in one pass
 proc output_figures {} {
   set figures {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
-    set cell [get_full_name [$pin instance]]
+    set cell [db_name [$pin instance]]
     set slack [get_property $pin slack_max]
     set slew [get_property $pin slew_max]
     if {$slack eq "" || $slack eq "INF"} {
@@ -123,7 +131,7 @@ proc slew_violation_drivers {limit} {
     }
     foreach other [get_pins -quiet -of_objects $net] {
       if {[$other is_driver] && ![$other is_top_level_port]} {
-        dict set drivers [get_full_name [$other instance]] $slew
+        dict set drivers [db_name [$other instance]] $slew
       }
     }
   }
@@ -140,7 +148,7 @@ proc path_cells {paths} {
       if {[$pin is_top_level_port]} {
         continue
       }
-      dict set cells [get_full_name [$pin instance]] 1
+      dict set cells [db_name [$pin instance]] 1
     }
   }
   return [dict keys $cells]
