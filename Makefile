@@ -45,8 +45,13 @@ endef
 SYNTH_INPUTS := $(RTL) $(RTL_SETTINGS) flow/config.mk flow/scripts/synth_keep.tcl constraints/biu_func.sdc
 $(eval $(call inputs,1_synth,$(SYNTH_INPUTS)))
 
+# ORFS's clean_synth removes every 1_* file of the build folder, the stamp
+# too, so the stamp is kept aside while it runs. Without it the next make
+# finds no stamp, writes a new one and synthesizes again.
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.inputs
+	cp -p $< $(BUILD)/synth_stamp.keep
 	$(ORFS) clean_synth
+	mv $(BUILD)/synth_stamp.keep $<
 	$(ORFS) synth
 	cp $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.v
 
