@@ -10,10 +10,11 @@ stream. A 256-bit halo ring passes through the block in exactly two cycles.
 The block runs at 1.0 GHz on `core_clk` with an AHB-Lite configuration slave
 on a 400 MHz `fab_clk`, holds nine SRAM macros, and is built on ASAP7.
 
-![layout at global route](runs/r09_global_route.png)
+![layout at global route](runs/r11_global_route.png)
 
-The picture is run 09's database after the clock tree and global route
-(macros blue, flops orange, other cells green).
+The picture is run 11's database after the clock tree and global route
+(macros blue, flops orange, other cells green), with four rows between
+the stacked memories on the left and right edges.
 
 ## Targets and results
 
@@ -26,21 +27,21 @@ the flow's parasitic estimates, not sign-off's extraction.
 |---|---|---|---|
 | step time, workload | 448 cycles (two lanes), 576 (one lane) | 547 cycles, one lane | bench `+test=workload`, `0390f93` |
 | cells | about 50,000 (size check at most 150,000) | 90,007 synthesized | `signoff --only size`, run 05's netlist |
-| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off +4.6 ps setup at the worst mode and corner (run 09's recovered database); flow +4.4 ps before and +4.6 ps after the recovery | run 09, whole sign-off run |
-| hold at SS and FF | met after extraction | sign-off +3.4 ps at the worst mode and corner (run 09); flow +13.9 ps SS, +3.4 ps FF after the recovery | run 09, whole sign-off run |
+| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off +5.0 ps setup at the worst mode and corner (run 11's recovered database); flow -4.2 ps after routing, +6.4 ps after the repair's 15 Vt swaps, +5.0 ps after the recovery | run 11, whole sign-off run |
+| hold at SS and FF | met after extraction | sign-off +6.8 ps at the worst mode and corner (run 11); flow +19.6 ps SS, +6.8 ps FF after the recovery | run 11, whole sign-off run |
 | fabric clock at SS | 400 MHz, 75 ps uncertainty | met in sign-off at every corner | run 08 |
 | outline | 1.5:1 at 54% after the scan swap | 146.2 x 220.3 um core, 54.0% placed, 57% routed (50.1% of the core outside the macros) | runs 03, 08 |
-| scan | 16 balanced chains, flushed on the final netlist | 16 chains of 899 or 900 flops, 2 lockup latches; flush of all 16 chains passed on run 08's final netlist | run 08, `scripts/scan_flush.sh` |
-| core clock tree | macro pins near the flops' mean, 60 ps slew at TT | skew 89.4 ps SS, 54.6 ps FF; macro pins -22.1 to +25.6 ps from the mean at SS; 6 of 645 port registers more than 30 ps from the mean at SS (worst +42.0 ps); no clock pin over 60 ps at TT | `report_clocks.tcl` on run 09's `biu_final.odb` |
-| hold buffers | | 11,457 (run 05), 10,748 with gated branch balance (run 06), 2,901 with chains reordered along the tree (run 07), 2,734 routed (run 08), 2,841 after the tree (run 09) | runs 05 to 09 |
-| logic checks | size, structure, equivalence, RTL match, crossings, gate-level bench | every item passes on run 09's final netlist, and frozen (recovered against closed) 24 of 24 | run 09's whole sign-off run |
+| scan | 16 balanced chains, flushed on the final netlist | 16 chains of 899 or 900 flops, 2 lockup latches; flush of all 16 chains passed on run 11's final netlist | run 11, `scripts/scan_flush.sh` |
+| core clock tree | macro pins near the flops' mean, 60 ps slew at TT, port registers within sign-off's 50 ps | skew 139.4 ps SS, 100.3 ps FF; macro pins -42.0 to +35.5 ps from the mean at SS; 1 of 620 port registers more than 30 ps from the mean at SS (`u_pair_intake/pair_ready`, +79.5 ps; sign-off: 3 of 826 over 50 ps, open); no clock pin over its slew limit (run 09: skew 89.4 ps SS, worst port register +42.0 ps) | `report_clocks.tcl` on run 11's `biu_final.odb` |
+| hold buffers | | 11,457 (run 05), 10,748 with gated branch balance (run 06), 2,901 with chains reordered along the tree (run 07), 2,734 routed (run 08), 2,841 after the tree (run 09), 3,026 after the tree (runs 10 and 11) | runs 05 to 11 |
+| logic checks | size, structure, equivalence, RTL match, crossings, gate-level bench | every item passes on run 11's final netlist, and frozen (recovered against closed) 24 of 24 | run 11's whole sign-off run |
 | bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, `3b197bc` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 4 and 92 proved to leave every output that the block reads unchanged by `tests/mutants/prove_survivors.sh` (run in CI) | `signoff --only mutants`, `3b197bc`; proofs at the commit of this row |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches, in CI | `signoff --only coverage`, `3b197bc` |
-| four-state reset run | no control output unknown after reset | 1,219 core cycles, no unknown control output, on run 09's final netlist | `scripts/four_state.sh`, run 09 |
-| detailed routing | no violation | 2 router violations (M4 spacing at the upper memories' `rd_out[0]`, over the abutted memory below; the floorplan of `f53a913` moves them apart), no open net; sign-off's drc and lvs pass on run 09's repaired GDS; 184 minutes | runs 08, 09 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN in 40 minutes: 27 checks passed, open only routing (the router's 2 M4 markers) and goals (step cycles), both on `signoff/pending`; the first whole run (51 minutes) failed routing, drc and lvs on wires stripped by the repair's extraction, fixed in `92cf62d` | run 09, `SIGNOFF_RECORD=1 make signoff` at `7d92ac7` |
-| Vt mix | SLVT at most 25%, RVT at least 35% | after leakage recovery 9.8% SLVT, 2.7% LVT, 87.5% RVT by count (closed: 19.1%, 6.2%, 74.7%); TT leakage 1.347 to 1.259 mW, of which the macros' 1.160 mW, so the standard cells' 0.187 to 0.099 mW | `13_leakage.txt` of run 09 |
+| four-state reset run | no control output unknown after reset | no unknown control output after reset on run 11's final netlist | `scripts/four_state.sh`, run 11 |
+| detailed routing | no violation | 0 router violations after 158.9 minutes with the stacked memories four rows apart (runs 05, 08 and 09 left 2 M4 spacing violations with them abutted) | run 11 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in 46 minutes: 26 checks passed (routing, drc, lvs, ir, slack among them); failed electrical (2 scan-enable pins 5.7 ps over the 320 ps slew limit, undone by the recovery) and clocks (port skew, `pair_ready` 77.6 ps from the mean against 50), open goals (step cycles); all on `signoff/pending`. Run 09 had ended SIGNOFF OPEN with the M4 markers | run 11, `SIGNOFF_RECORD=1 make signoff` at `202f9fd` |
+| Vt mix | SLVT at most 25%, RVT at least 35% | after leakage recovery 1.8% SLVT, 3.7% LVT, 94.4% RVT by count (closed: 19.1%, 6.1%, 74.7%); TT leakage 1.347 to 1.192 mW, of which the macros' 1.160 mW, so the standard cells' 0.187 to 0.032 mW | `13_leakage.txt` of run 11 |
 
 ## What is closed and what is open
 
@@ -49,29 +50,39 @@ from synthesis to GDS are in place, and `make signoff` runs them in one
 command. Run 08 was the first routed database, judged by a whole `signoff
 run` (both modes, every corner). Run 09 (`runs/r09_grid_repair_recovery.rst`)
 takes the flow from the power grid on with the fixes for run 08's misses.
-The design is not signed off. Open items:
+Run 11 builds it from an empty build folder with `make signoff`. The
+design is not signed off. Open items:
 
-- Run 09's repaired database ends SIGNOFF OPEN in a whole sign-off run
-  (`runs/r09_grid_repair_recovery.rst`): 27 checks passed, among them ir
-  (the new grid), electrical, drc and lvs; routing is open on the router's
-  two M4 markers and goals on the step-cycle row, both on
-  `signoff/pending`. An earlier whole run failed routing, drc and lvs on
-  wires that the post-route repair's extraction had stripped of the
-  router's patches (fixed in `92cf62d`).
-- Run 09's repair swapped nothing, and with `BIU_ECO_REROUTE=0` it did not
-  route the two violating nets again. The BIU_ECO_REROUTE setting is part
-  of the repair's stamp, so a `make` without it redoes the repair.
-- Detailed routing of runs 05, 08 and 09 left 2 M4 spacing violations, between
-  `rd_out[0]` of the upper memory of each stack, 48 nm above its bottom
-  edge, and the memory abutted below. The floorplan now leaves four rows
-  between them (`f53a913`, checked by `check_floorplan.tcl`), which takes
-  effect from the next run from the floorplan; run 09 keeps the old one.
+- Run 11 (`runs/r11_clean_signoff.rst`), `make signoff` from an empty
+  build folder, ends SIGNOFF FAIL: 26 checks passed, routing among them
+  (the router left 0 violations with the memories four rows apart, and the
+  M4 row left `signoff/pending`). Two checks fail and are on
+  `signoff/pending` with their figures. electrical: two scan-enable buffer
+  inputs at 325.7 ps against 320 ps, because the leakage recovery put
+  their driver back to RVT after the repair had swapped it to LVT for this
+  limit; the recovery is to leave the repair's swaps alone and check slew
+  after each round. clocks: `u_pair_intake/pair_ready` 77.6 ps after the
+  port registers' mean at SS against 50 ps (3 of 826 over); run 09 passed
+  this item, and the cause in run 11's tree is not yet traced.
+- Run 11's post-route repair closed its two setup misses (-4.2 ps at SS)
+  with 15 Vt swaps and no wire change. Where swaps do not suffice, the
+  repair's resizer and new route of the changed nets remain: that route is
+  a pass of the router over the die, which in run 11's first attempt took
+  41 minutes for one iteration and left 757 violations on a clean layout,
+  and was stopped (`runs/r11_clean_signoff.rst`). The BIU_ECO_REROUTE
+  setting is part of the repair's stamp, so a `make` without it redoes
+  the repair.
 - The clock slew repair at global route needed to upsize and split the
   drivers of two gated leaves whose buffers stand far from their flops (runs
-  08 and 09). Moving such a buffer onto its loads has not been tried.
-- A whole `make signoff` from an empty build folder has not run in one
-  piece. Its stages add up to about 5 hours on this machine, most of it in
-  detailed routing, plus the sign-off run.
+  08 to 11). Moving such a buffer onto its loads has not been tried.
+- `make signoff` from an empty build folder (run 11) did not run in one
+  piece: it was stopped in the post-route repair, and after the fixes of
+  `547daa8` (Vt swaps named no cell under a bracketed hierarchy) and
+  `202f9fd` (the synthesis rule lost its stamp) the same command finished
+  from the routed database. Its parts took 4 hours 47 minutes (synthesis
+  to the stopped repair, of which 2 hours 39 minutes of detailed routing)
+  and 1 hour 10 minutes (repair, recovery and GDS 24 minutes, the signoff
+  run and the project's scripts 46 minutes).
 - The block has one bonded lane, because the trial synthesis ran far over the
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
   `biu:goals:bench_step_cycles` stays on `signoff/pending` (547 cycles against
@@ -150,8 +161,12 @@ that time.
 Each stage of the flow depends on a stamp of its inputs' content
 (`scripts/stamp.sh`), so a stage is redone when a script, the constraints
 or a setting changes, not when a file is merely newer. The flow runs on a
-pinned 8 threads, so that a run repeats exactly. `make signoff` takes hours
-(the stages of runs 05 and 08 add up to about 5.4 hours to GDS). It ends with a line
+pinned 8 threads, so that a run repeats exactly (runs 10 and 11 gave equal
+databases up to global route on 4 and 8 threads). `make signoff` takes
+about 5 hours 10 minutes from an empty build folder (run 11, whose parts
+took 4 hours 47 minutes to the final stage and the stopped repair, 24
+minutes for the repair, recovery and GDS, and 46 minutes for the signoff
+run; 2 hours 39 minutes of it detailed routing). It ends with a line
 `N passed, N failed` and leaves its log in `build/flow/signoff.log` and the
 signoff report in `build/signoff/`.
 
