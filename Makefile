@@ -123,7 +123,7 @@ $(BUILD)/11_final.odb: $(BUILD)/10_detail_route.odb $(BUILD)/11_final.inputs
 # that detailed routing left with violations
 BIU_ECO_REROUTE ?= 1
 export BIU_ECO_REROUTE
-$(eval $(call inputs,12_eco,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS) BIU_ECO_REROUTE=$(BIU_ECO_REROUTE)))
+$(eval $(call inputs,12_eco,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/port_skew.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS) BIU_ECO_REROUTE=$(BIU_ECO_REROUTE)))
 $(BUILD)/12_eco.odb: $(BUILD)/11_final.odb $(BUILD)/12_eco.inputs
 	$(call stage,eco)
 

@@ -11,6 +11,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/vt_swap.tcl
+source [file dirname [info script]]/port_skew.tcl
 set ::clock_tree_built 1
 load_stage 11_final.odb
 
@@ -101,6 +102,17 @@ proc violations {} {
   return [list $slew $setup $hold]
 }
 
+# Port registers that the tree clocks late. Sign-off holds them within 50 ps
+# of the port registers' mean; the repair aims at 45, since sign-off's own
+# extraction put run 11's worst register 1.6 to 3.0 ps nearer the mean than
+# this session's. Run 11: u_pair_intake/pair_ready at +80.6 ps (SS) on a
+# leaf 60 um west of its branch buffer; SLVT on the leaf and that buffer
+# brought it to +29.9 (SS) and +41.9 ps (FF) in a trial on 12_eco.odb. The
+# data path swaps below then repair what the earlier clock costs in setup.
+step "Clocking the late port registers earlier"
+set port_swaps [repair_port_skew core_clk [sta::scenes] 45.0]
+report_corner_timing "Timing after the clock buffer swaps"
+
 step "Swapping Vt flavors"
 puts "Before the swaps: [violations] (slew drivers, setup and hold endpoints)"
 for {set round 1} {$round <= 4} {incr round} {
@@ -119,9 +131,9 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 report_corner_timing "Timing after the swaps"
 set file [open $build/reports/12_swaps.txt w]
-puts $file [join $swaps \n]
+puts $file [join [concat $port_swaps $swaps] \n]
 close $file
-puts "Cells swapped: [llength $swaps] (listed in $build/reports/12_swaps.txt)"
+puts "Cells swapped: [llength $port_swaps] clock buffers, [llength $swaps] others (listed in $build/reports/12_swaps.txt)"
 
 # Repair what the swaps left, keeping the global route of untouched nets
 lassign [violations] slew setup hold

@@ -12,8 +12,18 @@
 # is at least the round's threshold, times the design again, and puts back
 # the swapped cells on every path that fell below the floor. The floor is
 # the closed database's own worst slack where that is under the margin, so
-# that no new violation appears. The TT leakage of the closed and the
-# recovered database goes to a report.
+# that no new violation appears. It then puts back each swapped cell that
+# drives a net with a pin over the slew guard, since a slower flavor raises
+# the slew at the far end of a long net too. The cells that the post-route
+# repair swapped (reports/12_swaps.txt) keep the flavor that it gave them:
+# in run 11 the recovery put a scan-enable buffer back to RVT that the repair
+# had swapped to LVT for slew, and sign-off found 325.7 ps against 320. The
+# stage fails if any net is over the guard that was not before. The TT
+# leakage of the closed and the recovered database goes to a report.
+#
+# BIU_RECOVER_PROBE=unguarded leaves out the skip and the slew put-back, as
+# run 11's recovery did, to show that the final slew check fails; the stage
+# then writes nothing.
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
@@ -35,6 +45,31 @@ set setup_margin 5.0
 set slew_share 0.7
 set slew_limit 320.0
 set thresholds {150 100 70 50 35}
+
+# The slew guard lies under the limit by the difference between this
+# session's extraction and sign-off's
+set slew_guard 310.0
+set guarded [expr {![info exists ::env(BIU_RECOVER_PROBE)] || $::env(BIU_RECOVER_PROBE) ne "unguarded"}]
+if {!$guarded} {
+  puts "BIU_RECOVER_PROBE=unguarded: the repair's swaps are not kept and no slew is put back"
+}
+
+# The cells that the post-route repair swapped
+set repair_swaps {}
+set file [open $build/reports/12_swaps.txt]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  # Read as text, not as a Tcl list, which would drop the escapes of
+  # bracketed names (g_lane\[0\]...)
+  if {![regexp {^(\S+) \S+ \S+$} $line -> cell]} {
+    error "unparsed line in 12_swaps.txt: $line"
+  }
+  dict set repair_swaps $cell 1
+}
+close $file
+puts "Cells that the repair swapped: [dict size $repair_swaps]"
 
 # Return the TT leakage in mW
 proc tt_leakage {} {
@@ -84,6 +119,9 @@ puts "Cells in the clock network: [dict size $clock_cells]"
 # The cells that may change flavor
 set candidates {}
 foreach inst [$block getInsts] {
+  if {$guarded && [dict exists $repair_swaps [$inst getName]]} {
+    continue
+  }
   if {[swappable $inst $clock_cells] && [flavor_step $inst slower] ne ""} {
     lappend candidates $inst
   }
@@ -93,6 +131,8 @@ puts "Cells that may change flavor: [llength $candidates]"
 set setup_before [worst_corner_slack max]
 set hold_before [worst_corner_slack min]
 set floor [expr {min($setup_before, $setup_margin)}]
+set slew_before [slew_violation_drivers $slew_guard]
+puts "Nets over the slew guard of $slew_guard ps before the recovery: [dict size $slew_before]"
 set leakage_before [tt_leakage]
 set leakage_macros [tt_macro_leakage]
 set counts_before [flavor_counts]
@@ -150,12 +190,31 @@ foreach threshold $thresholds {
       error "[llength $paths] paths are under the floor with no cell of this round on them"
     }
   }
+
+  # Put back the swapped drivers of nets over the slew guard
+  set slew_back 0
+  while {$guarded && [dict size $round]} {
+    set back 0
+    foreach cell [dict keys [slew_violation_drivers $slew_guard]] {
+      if {[dict exists $round $cell]} {
+        lassign [dict get $round $cell] inst master
+        $inst swapMaster $master
+        dict unset round $cell
+        incr back
+      }
+    }
+    incr slew_back $back
+    if {!$back} {
+      break
+    }
+  }
+  incr reverted $slew_back
   set swapped [dict size $round]
   incr swapped_total $swapped
   incr reverted_total $reverted
   step [format "Round at %3d ps" $threshold]
-  puts [format "Round at %3d ps: %5d cells swapped, %4d put back, setup %.1f ps, leakage %.3f mW" \
-    $threshold $swapped $reverted [worst_corner_slack max] [tt_leakage]]
+  puts [format "Round at %3d ps: %5d cells swapped, %4d put back (%d for slew), setup %.1f ps, leakage %.3f mW" \
+    $threshold $swapped $reverted $slew_back [worst_corner_slack max] [tt_leakage]]
 }
 
 set setup_after [worst_corner_slack max]
@@ -170,6 +229,16 @@ if {$setup_after < $floor - 0.05} {
 if {$hold_after < min($hold_before, 0.0) - 0.05} {
   error [format "hold slack fell from %.1f to %.1f ps" $hold_before $hold_after]
 }
+set slew_new {}
+dict for {cell slew} [slew_violation_drivers $slew_guard] {
+  if {![dict exists $slew_before $cell]} {
+    lappend slew_new [format "%s (%.1f ps)" $cell $slew]
+  }
+}
+if {[llength $slew_new]} {
+  error "the recovery left [llength $slew_new] nets over the slew guard of $slew_guard ps: [join $slew_new {, }]"
+}
+puts "No net is over the slew guard that was not before the recovery"
 
 set lines {}
 lappend lines "Leakage recovery of the closed database (12_eco) into the recovered one (13_recover)"

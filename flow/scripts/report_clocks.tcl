@@ -1,6 +1,7 @@
 # BIU clock report
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/port_skew.tcl
 set ::clock_tree_built 1
 set checked [expr {[info exists ::env(BIU_CHECK_ODB)] ? $::env(BIU_CHECK_ODB) : "11_final.odb"}]
 load_stage $checked {ss ff tt}
@@ -89,50 +90,11 @@ foreach corner {ss ff} {
   report_clock_skew -scenes $corner
 }
 
-# Find the clock pins of the registers on port paths, which the port
-# budgets time against the mean arrival. The ports are followed through at
-# most four cells by odb, since the timer's fanin search crashes on this
-# netlist, and the scan ports, which reach every flop, are left out.
+# The clock pins of the registers on port paths, which the port budgets
+# time against the mean arrival (port_skew.tcl)
 set port_registers {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(core_clk|fab_clk|scan_)} [$bterm getName]] || [$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set queue [list [list [$bterm getNet] 0]]
-  set seen {}
-  while {[llength $queue]} {
-    lassign [lindex $queue 0] net depth
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]] || $depth > 4} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      if {[$master isSequential]} {
-        if {![string match ICG* [$master getName]]} {
-          dict set port_registers [string map {\\ ""} "[$inst getName]/CLK"] 1
-        }
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {[[$other getMTerm] getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} {
-          continue
-        }
-        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend queue [list [$other getNet] [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
+foreach pin_name [dict values [port_registers]] {
+  dict set port_registers [string map {\\ ""} $pin_name] 1
 }
 puts "[dict size $port_registers] registers on port paths"
 
@@ -206,30 +168,39 @@ foreach clock {core_clk fab_clk} {
       puts [format "  %s macro %-28s %7.1f ps, %+6.1f ps from the flops' mean" $corner [get_full_name $pin] $time [expr {$time - $mean}]]
     }
 
-    # Report how far the port registers lie from the mean
-    set worst 0.0
-    set worst_pin ""
-    set count 0
-    set far 0
+    # Report how far the port registers lie from their own mean, which the
+    # port budgets count from
+    set port_mean ""
+    set port_times {}
     foreach pin $flop_pins {
       if {![dict exists $port_registers [string map {\\ ""} [get_full_name $pin]]]} {
         continue
       }
       set arrival [clock_arrival $pin $clock]
-      if {![dict exists $arrival $corner]} {
-        continue
+      if {[dict exists $arrival $corner]} {
+        dict set port_times [get_full_name $pin] [dict get $arrival $corner]
       }
-      set offset [expr {[dict get $arrival $corner] - $mean}]
-      incr count
+    }
+    if {![dict size $port_times]} {
+      puts "  $corner port registers: none"
+      continue
+    }
+    set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_times]] / [dict size $port_times]}]
+    set worst 0.0
+    set worst_pin ""
+    set far 0
+    dict for {pin time} $port_times {
+      set offset [expr {$time - $port_mean}]
       if {abs($offset) > 30.0} {
         incr far
       }
       if {abs($offset) > abs($worst)} {
         set worst $offset
-        set worst_pin [get_full_name $pin]
+        set worst_pin $pin
       }
     }
-    puts [format "  %s port registers: %d, %d more than 30 ps from the mean, worst %+.1f ps at %s" $corner $count $far $worst $worst_pin]
+    puts [format "  %s port registers: %d, mean %.1f ps, %d more than 30 ps from it, farthest %+.1f ps at %s" \
+      $corner [dict size $port_times] $port_mean $far $worst $worst_pin]
   }
 
   # Check the slew at every clock pin against the Liberty and constraint
