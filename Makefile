@@ -4,7 +4,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
+# The thread count is pinned, and it is part of every physical stage's stamp,
+# since the placer and router give other results with other counts. A count
+# given on make's command line would redo the level from the floorplan, so
+# it stops make instead.
 NUM_CORES := 8
+ifeq ($(origin NUM_CORES),command line)
+$(error NUM_CORES is pinned at 8 in the Makefile; another count would redo every physical stage)
+endif
 PYTHON_EXE ?= python3
 BUILD := build/flow
 
