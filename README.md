@@ -27,51 +27,53 @@ the flow's parasitic estimates, not sign-off's extraction.
 |---|---|---|---|
 | step time, workload | 448 cycles (two lanes), 576 (one lane) | 547 cycles, one lane | bench `+test=workload`, `0390f93` |
 | cells | about 50,000 (size check at most 150,000) | 90,007 synthesized | `signoff --only size`, run 05's netlist |
-| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off +5.0 ps setup at the worst mode and corner (run 11's recovered database); flow -4.2 ps after routing, +6.4 ps after the repair's 15 Vt swaps, +5.0 ps after the recovery | run 11, whole sign-off run |
-| hold at SS and FF | met after extraction | sign-off +6.8 ps at the worst mode and corner (run 11); flow +19.6 ps SS, +6.8 ps FF after the recovery | run 11, whole sign-off run |
+| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | sign-off +5.0 ps setup at the worst mode and corner (run 12's recovered database); flow -4.2 ps after routing, -7.6 ps after the two clock buffer swaps for port skew, +6.4 ps after 27 data path Vt swaps, +5.0 ps after the recovery | run 12, whole sign-off run |
+| hold at SS and FF | met after extraction | sign-off +3.0 ps at the worst mode and corner (run 12); flow +19.6 ps SS, +3.0 ps FF after the recovery | run 12, whole sign-off run |
 | fabric clock at SS | 400 MHz, 75 ps uncertainty | met in sign-off at every corner | run 08 |
 | outline | 1.5:1 at 54% after the scan swap | 146.2 x 220.3 um core, 54.0% placed, 57% routed (50.1% of the core outside the macros) | runs 03, 08 |
-| scan | 16 balanced chains, flushed on the final netlist | 16 chains of 899 or 900 flops, 2 lockup latches; flush of all 16 chains passed on run 11's final netlist | run 11, `scripts/scan_flush.sh` |
-| core clock tree | macro pins near the flops' mean, 60 ps slew at TT, port registers within sign-off's 50 ps | skew 139.4 ps SS, 100.3 ps FF; macro pins -42.0 to +35.5 ps from the mean at SS; 1 of 620 port registers more than 30 ps from the mean at SS (`u_pair_intake/pair_ready`, +79.5 ps; sign-off: 3 of 826 over 50 ps, open); no clock pin over its slew limit (run 09: skew 89.4 ps SS, worst port register +42.0 ps) | `report_clocks.tcl` on run 11's `biu_final.odb` |
+| scan | 16 balanced chains, flushed on the final netlist | 16 chains of 899 or 900 flops, 2 lockup latches; flush of all 16 chains passed on run 12's final netlist | run 12, `scripts/scan_flush.sh` |
+| core clock tree | macro pins near the flops' mean, 60 ps slew at TT, port registers within sign-off's 50 ps | skew 114.5 ps SS, 91.1 ps FF; macro pins -41.9 to +35.6 ps from the flops' mean at SS; port registers within +29.7 ps (SS) and +41.6 ps (FF) of their mean (`u_pair_intake/pair_ready`, after two clock buffers went to SLVT; run 11: +79.5 ps); sign-off port skew 30.5 ps SS, 36.9 ps TT, 41.7 ps FF against 50, 0 of 826 over; no clock pin over its slew limit | `report_clocks.tcl` on run 12's `biu_final.odb`; run 12's whole sign-off run |
 | hold buffers | | 11,457 (run 05), 10,748 with gated branch balance (run 06), 2,901 with chains reordered along the tree (run 07), 2,734 routed (run 08), 2,841 after the tree (run 09), 3,026 after the tree (runs 10 and 11) | runs 05 to 11 |
-| logic checks | size, structure, equivalence, RTL match, crossings, gate-level bench | every item passes on run 11's final netlist, and frozen (recovered against closed) 24 of 24 | run 11's whole sign-off run |
+| logic checks | size, structure, equivalence, RTL match, crossings, gate-level bench | every item passes on run 12's final netlist, and frozen (recovered against closed) 24 of 24 | run 12's whole sign-off run |
 | bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, `3b197bc` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 4 and 92 proved to leave every output that the block reads unchanged by `tests/mutants/prove_survivors.sh` (run in CI) | `signoff --only mutants`, `3b197bc`; proofs at the commit of this row |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches, in CI | `signoff --only coverage`, `3b197bc` |
-| four-state reset run | no control output unknown after reset | no unknown control output after reset on run 11's final netlist | `scripts/four_state.sh`, run 11 |
+| four-state reset run | no control output unknown after reset | no unknown control output after reset on run 12's final netlist | `scripts/four_state.sh`, run 12 |
 | detailed routing | no violation | 0 router violations after 158.9 minutes with the stacked memories four rows apart (runs 05, 08 and 09 left 2 M4 spacing violations with them abutted) | run 11 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in 46 minutes: 26 checks passed (routing, drc, lvs, ir, slack among them); failed electrical (2 scan-enable pins 5.7 ps over the 320 ps slew limit, undone by the recovery) and clocks (port skew, `pair_ready` 77.6 ps from the mean against 50), open goals (step cycles); all on `signoff/pending`. Run 09 had ended SIGNOFF OPEN with the M4 markers | run 11, `SIGNOFF_RECORD=1 make signoff` at `202f9fd` |
-| Vt mix | SLVT at most 25%, RVT at least 35% | after leakage recovery 1.8% SLVT, 3.7% LVT, 94.4% RVT by count (closed: 19.1%, 6.1%, 74.7%); TT leakage 1.347 to 1.192 mW, of which the macros' 1.160 mW, so the standard cells' 0.187 to 0.032 mW | `13_leakage.txt` of run 11 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN in 36 minutes: all 28 checks that apply pass; the one open item is the locked step goal (`signoff/pending`). Run 11 had failed electrical and clocks | run 12, `SIGNOFF_RECORD=1 make signoff` at `e4a0b31` |
+| Vt mix | SLVT at most 25%, RVT at least 35% | after leakage recovery 1.8% SLVT, 3.8% LVT, 94.4% RVT by count (closed: 19.1%, 6.1%, 74.7%); TT leakage 1.347 to 1.192 mW, of which the macros' 1.160 mW, so the standard cells' 0.187 to 0.032 mW | `13_leakage.txt` of run 12 |
 
 ## What is closed and what is open
 
 The specification, reference model, full-size RTL, testbench and the flow
 from synthesis to GDS are in place, and `make signoff` runs them in one
 command. Run 08 was the first routed database, judged by a whole `signoff
-run` (both modes, every corner). Run 09 (`runs/r09_grid_repair_recovery.rst`)
-takes the flow from the power grid on with the fixes for run 08's misses.
-Run 11 builds it from an empty build folder with `make signoff`. The
-design is not signed off. Open items:
+run` (both modes, every corner). Run 11 built the level from an empty build
+folder with `make signoff`; run 12 (`runs/r12_port_skew_slew.rst`) redid
+its post-route repair and recovery with the fixes for its two failed
+checks. The figures in this README come from run 12 at `e4a0b31` unless a
+row names another run. The design is not signed off. Open items:
 
-- Run 11 (`runs/r11_clean_signoff.rst`), `make signoff` from an empty
-  build folder, ends SIGNOFF FAIL: 26 checks passed, routing among them
-  (the router left 0 violations with the memories four rows apart, and the
-  M4 row left `signoff/pending`). Two checks fail and are on
-  `signoff/pending` with their figures. electrical: two scan-enable buffer
-  inputs at 325.7 ps against 320 ps, because the leakage recovery put
-  their driver back to RVT after the repair had swapped it to LVT for this
-  limit; the recovery is to leave the repair's swaps alone and check slew
-  after each round. clocks: `u_pair_intake/pair_ready` 77.6 ps after the
-  port registers' mean at SS against 50 ps (3 of 826 over); run 09 passed
-  this item, and the cause in run 11's tree is not yet traced.
-- Run 11's post-route repair closed its two setup misses (-4.2 ps at SS)
-  with 15 Vt swaps and no wire change. Where swaps do not suffice, the
-  repair's resizer and new route of the changed nets remain: that route is
-  a pass of the router over the die, which in run 11's first attempt took
-  41 minutes for one iteration and left 757 violations on a clean layout,
-  and was stopped (`runs/r11_clean_signoff.rst`). The BIU_ECO_REROUTE
-  setting is part of the repair's stamp, so a `make` without it redoes
-  the repair.
+- Run 12's whole sign-off run ends SIGNOFF OPEN: every check that applies
+  passes (28), and the one open item is the locked step goal below. The
+  port registers are within 41.7 ps of their mean (limit 50) after the
+  repair put the leaf and branch buffers above `u_pair_intake/pair_ready`
+  on SLVT, and no pin is over the 320 ps slew limit now that the recovery
+  keeps the repair's swaps and puts back any swap that raises a net over
+  310 ps.
+- Thin margins: `scan_en_buffer_2_45/A` is 1 ps under the slew limit at FF
+  in sign-off (319 ps), and `pair_ready` 8.3 ps inside the port skew limit
+  at FF. Sign-off extracts with the platform's via resistances on the cut
+  layers; the flow's extraction takes them from the technology LEF, which
+  has none, so long nets with many vias read faster in the flow. Giving the
+  flow's extraction the same via resistances has not been tried in a run.
+- The repair's Vt swaps closed run 12's setup misses with no wire change.
+  Where swaps do not suffice, the repair's resizer and new route of the
+  changed nets remain: that route is a pass of the router over the die,
+  which in run 11's first attempt took 41 minutes for one iteration and
+  left 757 violations on a clean layout, and was stopped
+  (`runs/r11_clean_signoff.rst`). The BIU_ECO_REROUTE setting is part of
+  the repair's stamp, so a `make` without it redoes the repair.
 - The clock slew repair at global route needed to upsize and split the
   drivers of two gated leaves whose buffers stand far from their flops (runs
   08 to 11). Moving such a buffer onto its loads has not been tried.
@@ -82,7 +84,8 @@ design is not signed off. Open items:
   from the routed database. Its parts took 4 hours 47 minutes (synthesis
   to the stopped repair, of which 2 hours 39 minutes of detailed routing)
   and 1 hour 10 minutes (repair, recovery and GDS 24 minutes, the signoff
-  run and the project's scripts 46 minutes).
+  run and the project's scripts 46 minutes). Run 12's repair, recovery and
+  GDS took 31 minutes and its sign-off run 36.
 - The block has one bonded lane, because the trial synthesis ran far over the
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
   `biu:goals:bench_step_cycles` stays on `signoff/pending` (547 cycles against
