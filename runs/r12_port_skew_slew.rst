@@ -141,12 +141,13 @@ Margins left
 ------------
 
 - ``scan_en_buffer_2_45/A`` is 1 ps under the slew limit at FF in
-  sign-off, where this flow's extraction reads 306 ps for the same net
-  (a session on ``12_eco.odb``). Sign-off's extraction gives the cut
-  layers the platform's via resistances (17.2 ohm on V1 to V3, 11.8 on V4
-  and V5, 8.2 on V6 and V7, 6.3 on V8 and V9) before it extracts; the
-  flow's extraction takes them from the technology LEF, which has none.
-  Long nets with many vias, such as the scan-enable tree, therefore read
-  faster in the flow than in sign-off. Giving the flow's extraction the
-  same via resistances has not been tried.
+  sign-off (319 ps). The flow's own extraction of the recovered database
+  reads the same: 319.0 ps at FF, 313.8 ps at SS, 310.0 ps at TT (a session
+  on ``biu_final.odb`` with ``13_recover.spef``). The repair's slew target
+  is the limit itself, so it leaves a net just under it, and the recovery
+  keeps the nets that were over its 310 ps guard before it (3 here) as
+  they were. Sign-off's extraction gives the cut layers the platform's via
+  resistances; a trial that did the same before the flow's extraction
+  changed no slew and no slack, so the two extractions agree on these
+  nets.
 - ``pair_ready`` is 41.7 ps from the mean at FF against 50.

@@ -46,8 +46,8 @@ set slew_share 0.7
 set slew_limit 320.0
 set thresholds {150 100 70 50 35}
 
-# The slew guard lies under the limit by the difference between this
-# session's extraction and sign-off's
+# The slew guard keeps 10 ps under the limit. (Run 12: this flow's extraction
+# and sign-off's read the same slew, 319 ps at FF, on the worst net.)
 set slew_guard 310.0
 set guarded [expr {![info exists ::env(BIU_RECOVER_PROBE)] || $::env(BIU_RECOVER_PROBE) ne "unguarded"}]
 if {!$guarded} {

@@ -63,10 +63,10 @@ row names another run. The design is not signed off. Open items:
   310 ps.
 - Thin margins: `scan_en_buffer_2_45/A` is 1 ps under the slew limit at FF
   in sign-off (319 ps), and `pair_ready` 8.3 ps inside the port skew limit
-  at FF. Sign-off extracts with the platform's via resistances on the cut
-  layers; the flow's extraction takes them from the technology LEF, which
-  has none, so long nets with many vias read faster in the flow. Giving the
-  flow's extraction the same via resistances has not been tried in a run.
+  at FF. The flow's extraction reads the same 319 ps: the repair's slew
+  target is the limit itself, and the recovery leaves nets that were over
+  its 310 ps guard before it as they were. A target under the limit for the
+  repair has not been tried.
 - The repair's Vt swaps closed run 12's setup misses with no wire change.
   Where swaps do not suffice, the repair's resizer and new route of the
   changed nets remain: that route is a pass of the router over the die,
