@@ -133,6 +133,15 @@ outside the macros; RVT 94.4%, LVT 3.7%, SLVT 1.8%) and clocks::
    ff flops: insertion delay mean 233.2, min 198.7, max 289.9 ps, skew 91.1 ps
    ff port registers: 783, mean 234.9 ps, 1 more than 30 ps from it, farthest +41.6 ps at u_pair_intake/pair_ready$_SDFF_PP0_/CLK
 
+The worst paths are in ``r12_worst_paths.txt`` (from sign-off's own
+reports). Setup at SS: ``s13_m[13]`` to ``total[1].u_mult.sum_q[18]`` in
+the bonded lane, +5.0 ps. Hold at FF: the scan path from ``pair_ready``
+to ``write_pointer[0]/SI``, +3.0 ps (run 11: +6.8 ps at the worst
+endpoint). ``pair_ready`` now launches from the SLVT leaf 132, and
+``write_pointer[0]`` captures on leaf 131, which stayed RVT, 50 ps later
+at FF; the chain link is a direct wire from QN to SI. Run 11's global route congestion
+summary, whose route run 12 kept, is in ``r11_congestion_summary.txt``.
+
 Skew at SS fell from 139.4 to 114.5 ps, since the latest flops were under
 the swapped branch buffer. Macro clock pins lie -41.9 to +35.6 ps from the
 flops' mean at SS.
