@@ -165,7 +165,9 @@ Each stage of the flow depends on a stamp of its inputs' content
 (`scripts/stamp.sh`), so a stage is redone when a script, the constraints
 or a setting changes, not when a file is merely newer. The flow runs on a
 pinned 8 threads, so that a run repeats exactly (runs 10 and 11 gave equal
-databases up to global route on 4 and 8 threads). `make signoff` takes
+databases up to global route on 4 and 8 threads). The thread count is part
+of every physical stage's stamp, so make stops on a `NUM_CORES` given on
+its command line rather than redo the level. `make signoff` takes
 about 5 hours 10 minutes from an empty build folder (run 11, whose parts
 took 4 hours 47 minutes to the final stage and the stopped repair, 24
 minutes for the repair, recovery and GDS, and 46 minutes for the signoff
