@@ -43,6 +43,7 @@ step unit_bond_lane bash tests/unit/run_bond_lane.sh
 step unit_scatter bash tests/unit/run_scatter.sh
 step unit_pair_intake bash tests/unit/run_pair_intake.sh
 step unit_config bash tests/unit/run_config.sh
+step drain_update bash tests/unit/run_drain_update.sh
 
 # Proofs for the surviving mutants
 step mutant_proofs bash tests/mutants/prove_survivors.sh

@@ -97,7 +97,11 @@ row names another run. The design is not signed off. Open items:
   `tests/mutants/prove_survivors.sh` proves by induction that it leaves the
   bank's macro ports, flags and, once a drain has loaded it, its drained
   value unchanged (seen to fail on `tests/mutants/bad_92.sed`). That a drain
-  request never meets an update in the same cycle is not proved there. Mutant
+  request never meets an update in the same cycle is not proved there;
+  `tests/unit/run_drain_update.sh` (in CI) checks it by simulation in each
+  of the bench's 11 runs, with a checker bound into the four banks (about
+  11,000 updates and 4,860 drain requests a bank, never in one cycle; its
+  `--bad` build fails as it should). That is a test, not a proof. Mutant
   4 is proved equivalent at the crossbar's valid outputs by the same script,
   but the signoff command's own proof gives up on it.
 - Closed: the configuration unit test's ERROR response after 8 wait states
@@ -138,7 +142,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, the unit benches, `signoff run --only
+It runs the model's tests, the unit benches, the drain and update check
+over the bench, `signoff run --only
 lock,design,bench,coverage,mutants`, and beside them the flow through global
 placement and scan stitching with the floorplan and scan check, and
 `signoff run --early` on the stitched database. It ends with a line
