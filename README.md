@@ -85,7 +85,7 @@ row names another run. The design is not signed off. Open items:
   to the stopped repair, of which 2 hours 39 minutes of detailed routing)
   and 1 hour 10 minutes (repair, recovery and GDS 24 minutes, the signoff
   run and the project's scripts 46 minutes). Run 12's repair, recovery and
-  GDS took 31 minutes and its sign-off run 36.
+  GDS took 30 minutes (11:05 to 11:35) and its sign-off run 36.
 - The block has one bonded lane, because the trial synthesis ran far over the
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
   `biu:goals:bench_step_cycles` stays on `signoff/pending` (547 cycles against
