@@ -2126,6 +2126,11 @@ module biu_tb;
     expect_write("staging_keeps", ADDR_WORD_COUNT, 32'd300, 1);
     expect_write("staging_keeps", ADDR_ID, 32'h0, 1);
     expect_write("staging_keeps", 16'h1800, 32'h0, 1);
+    // Writes to registers at the high-half word offset (STATUS, an odd
+    // BOND word) are no table writes either; zero clears no flag, and the
+    // BOND word gets its own value again
+    expect_write("staging_keeps", ADDR_STATUS, 32'h0, 0);
+    expect_write("staging_keeps", ADDR_BOND + 16'h0004, cfg_bond[1], 0);
     expect_read("staging_keeps", ADDR_EXCL + 16'(8 * other + 4), cfg_excl[2 * other + 1], 0);
     expect_write("staging_keeps", ADDR_EXCL + 16'(8 * other + 4), 32'hAAAA_AAAA, 0);
     expect_read("staging_keeps", ADDR_EXCL + 16'(8 * other), 32'h9999_9999, 0);
