@@ -104,6 +104,26 @@ row names another run. The design is not signed off. Open items:
   `--bad` build fails as it should). That is a test, not a proof. Mutant
   4 is proved equivalent at the crossbar's valid outputs by the same script,
   but the signoff command's own proof gives up on it.
+- A second draw of mutants (`signoff run --only mutants --seed 2`) passes
+  both bars (27 of 30 over all modules, 15 of 20 in control) but left 8
+  survivors. Mutant 102 (a write to any register at a high-half word offset
+  empties the table staging register) showed a bench gap and is now caught
+  by `test=ahb` (`staging_keeps`); with that bench, `signoff run --only
+  lock,design,bench,coverage,mutants,gatesim` passed every item at
+  `4f80c56`. The other 7 have no better test yet:
+  0 (the topology streamer's lane valid follows the fetch stage in the
+  first cycle of a core reset; by reasoning the lane is in reset then too,
+  not proved), 4 (the crossbar survivor above), 29 (the rounding bias of
+  one perpendicular component; it shows only where cos u ends exactly on
+  the rounding tie, which no case is built to hit), 96 (the fabric reset
+  notice goes to REQUEST in place of CLEARED while the fabric is in reset),
+  99 (the topology walk reports done one cycle after compute start; compute
+  end also waits for the pair stream and the lane, and no case ends the
+  pair stream before the first word reaches the lane), 100 (a power-saving
+  clock enable of one lane entry held on while that entry is free; by
+  reasoning its extra loads are overwritten before use, not proved) and
+  104 (the high bit of bank 3's beat need inverted where it selects the
+  crossbar's room).
 - Closed: the configuration unit test's ERROR response after 8 wait states
   (against the specified 6 or 7) came from its late synchronizer model, not
   the RTL. Where a core edge falls on a fabric edge (core phase 2250 ps),
