@@ -117,9 +117,11 @@ row names another run. The design is not signed off. Open items:
   one perpendicular component; it shows only where cos u ends exactly on
   the rounding tie, which no case is built to hit), 96 (the fabric reset
   notice goes to REQUEST in place of CLEARED while the fabric is in reset),
-  99 (the topology walk reports done one cycle after compute start; compute
-  end also waits for the pair stream and the lane, and no case ends the
-  pair stream before the first word reaches the lane), 100 (a power-saving
+  99 (the topology walk reports done one cycle after compute start;
+  compute end also waits for the pair stream and the lane, and a trial
+  with the empty-pairs case at full pair rate did not catch it either: by
+  the latencies of the two pipelines the first word seems to reach the
+  lane before a one-beat pair stream can be done, not proved), 100 (a power-saving
   clock enable of one lane entry held on while that entry is free; by
   reasoning its extra loads are overwritten before use, not proved) and
   104 (the high bit of bank 3's beat need inverted where it selects the
