@@ -447,6 +447,24 @@ def unit_dot(a, b):
     return sum(x * y for x, y in zip(terms["ua"], terms["ub"]))
 
 
+def perpendicular_tie(a, b, kt, c, second):
+    # Whether component c of cos u (u = ub when second, else ua) is an exact
+    # half before it rounds, with u negative there, and the force shows which
+    # way it rounded
+    r_a, e_a = model.rsqrt(sum(x * x for x in a))
+    r_b, e_b = model.rsqrt(sum(x * x for x in b))
+    terms = model.angle_terms(a, b, r_a, e_a, r_b, e_b, kt)
+    u, w = (terms["ub"], terms["ua"]) if second else (terms["ua"], terms["ub"])
+    m, e = (terms["mb"], e_b) if second else (terms["ma"], e_a)
+    cos = terms["cos"]
+    product = cos * u[c]
+    if u[c] >= 0 or cos == 0 or product % (1 << 14) != 1 << 13:
+        return False
+    v = w[c] - model.rnd(product, 14)
+    v_cos_sign = w[c] - ((product + (1 << 13) - (1 if cos < 0 else 0)) >> 14)
+    return v != v_cos_sign and model.rnd(m * v, 5 + e) != model.rnd(m * v_cos_sign, 5 + e)
+
+
 def random_vector(rng, low, high):
     while True:
         v = tuple(rng.randint(-high, high) for _ in range(3))
@@ -510,6 +528,23 @@ def rounding():
                 break
         b = perpendicular(rng, a, 512, 1023)
         words.append((a, b, dict(angle=True, type_t=type_t)))
+
+    # Angles where cos u of one component is an exact half before it rounds
+    # in v = w - rnd(cos u, 14), with that component of u negative, so that
+    # the rounding follows the sign of the product and not that of cos
+    # alone: one for each component, with u = ua and with u = ub. They draw
+    # from a generator of their own, so the words above keep their values.
+    tie_rng = random.Random(1120)
+    for c in range(3):
+        for second in (False, True):
+            type_t = 2 * c + second
+            kt = case.angle_types[type_t]
+            while True:
+                a = random_vector(tie_rng, 40, 1500)
+                b = random_vector(tie_rng, 40, 1500)
+                if perpendicular_tie(a, b, kt, c, second):
+                    break
+            words.append((a, b, dict(angle=True, type_t=type_t)))
 
     # Put j of each word at its own base point
     positions = random_box(rng, 800)

@@ -106,16 +106,18 @@ row names another run. The design is not signed off. Open items:
   but the signoff command's own proof gives up on it.
 - A second draw of mutants (`signoff run --only mutants --seed 2`) passes
   both bars (27 of 30 over all modules, 15 of 20 in control) but left 8
-  survivors. Mutant 102 (a write to any register at a high-half word offset
-  empties the table staging register) showed a bench gap and is now caught
-  by `test=ahb` (`staging_keeps`); with that bench, `signoff run --only
-  lock,design,bench,coverage,mutants,gatesim` passed every item at
-  `4f80c56`. The other 7 have no better test yet:
-  0 (the topology streamer's lane valid follows the fetch stage in the
-  first cycle of a core reset; by reasoning the lane is in reset then too,
-  not proved), 4 (the crossbar survivor above), 29 (the rounding bias of
-  one perpendicular component; it shows only where cos u ends exactly on
-  the rounding tie, which no case is built to hit), 96 (the fabric reset
+  survivors. Two showed bench gaps and are now caught. Mutant 102 (a write
+  to any register at a high-half word offset empties the table staging
+  register) by `test=ahb` (`staging_keeps`). Mutant 29 (the rounding of
+  one component of `v = w - rnd(cos u, 14)` follows the sign of `cos`
+  alone) by `test=edges`, whose `rounding` case now has, for each
+  component and each of `ua` and `ub`, an angle where `cos u` is an exact
+  half before it rounds, with that component of `u` negative. With both,
+  `signoff run --only lock,design,bench,coverage,mutants,gatesim` passed
+  every item, and the second draw left 6 survivors. Those have no better
+  test yet: 0 (the topology streamer's lane valid follows the fetch stage
+  in the first cycle of a core reset; by reasoning the lane is in reset
+  then too, not proved), 4 (the crossbar survivor above), 96 (the fabric reset
   notice goes to REQUEST in place of CLEARED while the fabric is in reset),
   99 (the topology walk reports done one cycle after compute start;
   compute end also waits for the pair stream and the lane, and a trial
