@@ -35,9 +35,9 @@ the flow's parasitic estimates, not sign-off's extraction.
 | core clock tree | macro pins near the flops' mean, 60 ps slew at TT, port registers within sign-off's 50 ps | skew 114.5 ps SS, 91.1 ps FF; macro pins -41.9 to +35.6 ps from the flops' mean at SS; port registers within +29.7 ps (SS) and +41.6 ps (FF) of their mean (`u_pair_intake/pair_ready`, after two clock buffers went to SLVT; run 11: +79.5 ps); sign-off port skew 30.5 ps SS, 36.9 ps TT, 41.7 ps FF against 50, 0 of 826 over; no clock pin over its slew limit | `report_clocks.tcl` on run 12's `biu_final.odb`; run 12's whole sign-off run |
 | hold buffers | | 11,457 (run 05), 10,748 with gated branch balance (run 06), 2,901 with chains reordered along the tree (run 07), 2,734 routed (run 08), 2,841 after the tree (run 09), 3,026 after the tree (runs 10 and 11) | runs 05 to 11 |
 | logic checks | size, structure, equivalence, RTL match, crossings, gate-level bench | every item passes on run 12's final netlist, and frozen (recovered against closed) 24 of 24 | run 12's whole sign-off run |
-| bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, `4f80c56` (and `3b197bc`) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 4 and 92 proved to leave every output that the block reads unchanged by `tests/mutants/prove_survivors.sh` (run in CI) | `signoff --only mutants`, `4f80c56` (and `3b197bc`); proofs at `c5b45c9` |
-| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches, in CI | `signoff --only coverage`, `4f80c56` (and `3b197bc`) |
+| bench | every run passes | 11 of 11 runs pass | `signoff --only bench`, `df50bca` (and `3b197bc`) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 4 and 92 proved to leave every output that the block reads unchanged by `tests/mutants/prove_survivors.sh` (run in CI) | `signoff --only mutants`, `df50bca` (and `3b197bc`); proofs at `c5b45c9` |
+| coverage | 90% of lines and branches | 99.6% lines, 98.9% branches, in CI | `signoff --only coverage`, `df50bca` (and `3b197bc`) |
 | four-state reset run | no control output unknown after reset | no unknown control output after reset on run 12's final netlist | `scripts/four_state.sh`, run 12 |
 | detailed routing | no violation | 0 router violations after 158.9 minutes with the stacked memories four rows apart (runs 05, 08 and 09 left 2 M4 spacing violations with them abutted) | run 11 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF OPEN in 36 minutes: all 28 checks that apply pass; the one open item is the locked step goal (`signoff/pending`). Run 11 had failed electrical and clocks | run 12, `SIGNOFF_RECORD=1 make signoff` at `e4a0b31` |
