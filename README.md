@@ -52,7 +52,12 @@ run` (both modes, every corner). Run 11 built the level from an empty build
 folder with `make signoff`; run 12 (`runs/r12_port_skew_slew.rst`) redid
 its post-route repair and recovery with the fixes for its two failed
 checks. The figures in this README come from run 12 at `e4a0b31` unless a
-row names another run. The design is not signed off. Open items:
+row names another run. The commits after it change no flow input that
+alters a result: the bench, its cases and CI gained checks (their
+`signoff run --only lock,design,bench,coverage,mutants,gatesim` passes
+every item at `df50bca`), `make` stops on a thread count from its command
+line, and one comment in the recovery changed. The design is not signed
+off. Open items:
 
 - Run 12's whole sign-off run ends SIGNOFF OPEN: every check that applies
   passes (28), and the one open item is the locked step goal below. The
