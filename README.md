@@ -56,7 +56,8 @@ row names another run. The commits after it change no flow input that
 alters a result: the bench, its cases and CI gained checks (their
 `signoff run --only lock,design,bench,coverage,mutants,gatesim` passes
 every item at `df50bca`), `make` stops on a thread count from its command
-line, and one comment in the recovery changed. The design is not signed
+line, and one comment in the recovery script changed (its stamp with
+it, so `make` redoes the recovery and the GDS). The design is not signed
 off. Open items:
 
 - Run 12's whole sign-off run ends SIGNOFF OPEN: every check that applies
