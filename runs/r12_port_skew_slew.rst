@@ -160,3 +160,13 @@ Margins left
   changed no slew and no slack, so the two extractions agree on these
   nets.
 - ``pair_ready`` is 41.7 ps from the mean at FF against 50.
+
+Recovery repeated
+-----------------
+
+After the recovery script's comment on its slew guard changed (its stamp
+with it), ``make final`` redid the recovery and the GDS from run 12's
+``12_eco`` (14:09 to 14:34, alongside other jobs): ``13_recover.odb``,
+``.v`` and ``.def`` are byte for byte equal to run 12's, and the GDS
+differs only in the date fields of its library and structure records
+(1,230 bytes).
