@@ -90,7 +90,12 @@ off. Open items:
   from the routed database. Its parts took 4 hours 47 minutes (synthesis
   to the stopped repair, of which 2 hours 39 minutes of detailed routing)
   and 1 hour 10 minutes (repair, recovery and GDS 24 minutes, the signoff
-  run and the project's scripts 46 minutes). Run 12's repair, recovery and
+  run and the project's scripts 46 minutes). Run 13 ran `make signoff` in a
+  fresh clone of `524b031`: every database from synthesis to the post-route
+  repair was byte for byte equal to runs 11 and 12 (4 hours 9 minutes to
+  there, beside other jobs); it was stopped in the recovery, so the clone's
+  GDS and signoff run were not made (`runs/r13_clean_checkout.rst`).
+  Run 12's repair, recovery and
   GDS took 30 minutes (11:05 to 11:35) and its sign-off run 36.
 - The block has one bonded lane, because the trial synthesis ran far over the
   cell estimate. The locked step goal of 448 cycles is the two-lane limit, so
