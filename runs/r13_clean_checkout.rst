@@ -4,7 +4,7 @@ Run 13: ``make signoff`` in a fresh clone
 ``make signoff`` started at 12:19 in a fresh ``git clone`` of ``524b031``
 with an empty build folder of its own, on the pinned 8 threads, while
 other jobs (sign-off function checks, mutant draws, a recovery) ran beside
-it for part of the time. It was stopped at 16:28 in the leakage recovery,
+it for part of the time. It was stopped at 16:27 in the leakage recovery,
 before the GDS and the signoff run, to end the session's work in time.
 
 Every database it wrote is byte for byte equal to runs 11 and 12 (built in
