@@ -74,7 +74,16 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
-# Step time from the testbench's workload run (FIGURE step_cycles)
+# Step time from the testbench's workload run (FIGURE step_cycles). Two
+# bonded lanes have 448 cycles. One lane, with 576, is taken when trial
+# synthesis runs over the cell estimate, as it did (207,609 cells with two
+# lanes, 127,037 with one).
 [[goal]]
 figure = "bench_step_cycles"
-max = 448
+max = 576
+
+# Outline at RTL freeze: the 1.5:1 rectangle at 54% starting utilization,
+# 146.2 x 220.3 um core, 33,014 um2 die
+[[goal]]
+figure = "die_area_um2"
+max = 33100
