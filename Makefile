@@ -172,6 +172,13 @@ timing-place: $(BUILD)/7_detail_place.odb
 
 image: $(BUILD)/7_detail_place.png
 
+# Routed layout picture from the final GDS
+.PHONY: routed-image
+routed-image: $(BUILD)/biu_final_routed.png
+
+$(BUILD)/biu_final_routed.png: $(BUILD)/biu_final.gds flow/scripts/save_routed_image.py
+	BIU_GDS=$< BIU_PNG=$@ klayout -zz -r flow/scripts/save_routed_image.py
+
 $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/save_image.py
 	echo 'read_db $<; write_def $(BUILD)/$*.def' | openroad -exit -no_init
 	BIU_DEF=$(BUILD)/$*.def BIU_PNG=$@ klayout -zz -r flow/scripts/save_image.py
