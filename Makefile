@@ -135,10 +135,15 @@ $(BUILD)/12_eco.odb: $(BUILD)/11_final.odb $(BUILD)/12_eco.inputs
 	$(call stage,eco)
 
 # Leakage recovery: the closed database (12_eco) moves to slower Vt flavors
-# where setup slack allows, with the routing unchanged
-$(eval $(call inputs,13_recover,flow/scripts/recover.tcl flow/scripts/vt_swap.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+# where setup slack allows, with the routing unchanged. The leakage record
+# then times both databases in shift mode as well. Its check runs after the
+# recovered database is written, so a failure removes that database and
+# make redoes the stage.
+RECORD_INPUTS := flow/scripts/leakage_record.tcl constraints/biu_shift.sdc constraints/biu_scan.sdc
+$(eval $(call inputs,13_recover,flow/scripts/recover.tcl flow/scripts/vt_swap.tcl $(RECORD_INPUTS) $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
 $(BUILD)/13_recover.odb: $(BUILD)/12_eco.odb $(BUILD)/13_recover.inputs
 	$(call stage,recover)
+	$(OPENROAD) flow/scripts/leakage_record.tcl 2>&1 | tee $(BUILD)/logs/13_leakage_record.log || { rm -f $@; exit 1; }
 
 # The hand-off database, netlist and GDS, with cells as instances
 $(eval $(call inputs,biu_final,flow/scripts/stream_gds.py))

@@ -19,7 +19,8 @@
 # in run 11 the recovery put a scan-enable buffer back to RVT that the repair
 # had swapped to LVT for slew, and sign-off found 325.7 ps against 320. The
 # stage fails if any net is over the guard that was not before. The TT
-# leakage of the closed and the recovered database goes to a report.
+# leakage, the Vt mix and the functional timing of the closed and the
+# recovered database go to a report and to the figures of the leakage record.
 #
 # BIU_RECOVER_PROBE=unguarded leaves out the skip and the slew put-back, as
 # run 11's recovery did, to show that the final slew check fails; the stage
@@ -88,29 +89,51 @@ proc tt_macro_leakage {} {
   return [expr {$watts * 1e3}]
 }
 
-# Count the logic cells by flavor
-proc flavor_counts {} {
-  set counts {R 0 L 0 SL 0}
-  foreach inst [[ord::get_db_block] getInsts] {
+# Count the standard cells by flavor, with their area in um2. Fillers and
+# decaps (CORE SPACER) and taps (CORE WELLTAP) are left out and tie cells
+# are counted, as the cell report counts the mix.
+proc vt_mix {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mix {}
+  foreach flavor {R L SL} {
+    dict set mix "$flavor count" 0
+    dict set mix "$flavor area" 0.0
+  }
+  foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
       continue
     }
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
-      dict incr counts $flavor
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+      error "cell [$inst getName] of [$master getName] has no Vt flavor in its name"
     }
+    dict incr mix "$flavor count"
+    dict set mix "$flavor area" [expr {[dict get $mix "$flavor area"] + \
+      double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
-  return $counts
+  return $mix
 }
 
-proc mix_line {counts} {
-  set total [tcl::mathop::+ {*}[dict values $counts]]
+proc mix_line {mix} {
+  set total [expr {[dict get $mix "R count"] + [dict get $mix "L count"] + [dict get $mix "SL count"]}]
   set parts {}
   foreach flavor {SL L R} name {SLVT LVT RVT} {
-    lappend parts [format "%s %d (%.1f%%)" $name [dict get $counts $flavor] \
-      [expr {100.0 * [dict get $counts $flavor] / $total}]]
+    lappend parts [format "%s %d (%.1f%%)" $name [dict get $mix "$flavor count"] \
+      [expr {100.0 * [dict get $mix "$flavor count"] / $total}]]
   }
   return [join $parts ", "]
+}
+
+# Return the worst setup and hold slack at SS and FF, in ps
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    dict set slacks "$corner setup" [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    dict set slacks "$corner hold" [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  }
+  return $slacks
 }
 
 set clock_cells [clock_network_cells {core_clk fab_clk}]
@@ -135,7 +158,8 @@ set slew_before [slew_violation_drivers $slew_guard]
 puts "Nets over the slew guard of $slew_guard ps before the recovery: [dict size $slew_before]"
 set leakage_before [tt_leakage]
 set leakage_macros [tt_macro_leakage]
-set counts_before [flavor_counts]
+set mix_before [vt_mix]
+set slacks_before [corner_slacks]
 report_corner_timing "Timing of the closed database"
 puts [format "Floor of the setup slack: %.1f ps" $floor]
 
@@ -220,7 +244,9 @@ foreach threshold $thresholds {
 set setup_after [worst_corner_slack max]
 set hold_after [worst_corner_slack min]
 set leakage_after [tt_leakage]
-set counts_after [flavor_counts]
+set leakage_macros_after [tt_macro_leakage]
+set mix_after [vt_mix]
+set slacks_after [corner_slacks]
 report_corner_timing "Timing of the recovered database"
 
 if {$setup_after < $floor - 0.05} {
@@ -250,12 +276,28 @@ lappend lines [format "of which the nine macros %.3f mW; standard cells closed %
   [expr {100.0 * (1.0 - ($leakage_after - $leakage_macros) / ($leakage_before - $leakage_macros))}]]
 lappend lines [format "Worst setup slack closed %.1f ps, recovered %.1f ps" $setup_before $setup_after]
 lappend lines [format "Worst hold slack closed %.1f ps, recovered %.1f ps" $hold_before $hold_after]
-lappend lines "Vt mix closed:    [mix_line $counts_before]"
-lappend lines "Vt mix recovered: [mix_line $counts_after]"
+lappend lines "Vt mix closed:    [mix_line $mix_before]"
+lappend lines "Vt mix recovered: [mix_line $mix_after]"
 set file [open $report_file w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
+
+# Write the functional figures for the leakage record, one a line
+set file [open $build/reports/13_recover_figures.txt w]
+foreach state {closed recovered} leakage [list $leakage_before $leakage_after] \
+    macros [list $leakage_macros $leakage_macros_after] mix [list $mix_before $mix_after] \
+    slacks [list $slacks_before $slacks_after] {
+  puts $file [format "%s leakage_total_mw %.6f" $state $leakage]
+  puts $file [format "%s leakage_macros_mw %.6f" $state $macros]
+  dict for {key value} $mix {
+    puts $file "$state [string map {" " _} $key] $value"
+  }
+  dict for {key value} $slacks {
+    puts $file [format "%s func_%s %.3f" $state [string map {" " _} $key] $value]
+  }
+}
+close $file
 
 save_stage 13_recover.odb
 write_def $build/13_recover.def
