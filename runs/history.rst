@@ -1,0 +1,324 @@
+History of the results
+======================
+
+This page keeps the longer story behind the short table in the README: how
+each figure came about, run by run, what is still open and why, and the
+known weaknesses of the tests. The table of runs and the record of each run
+are in the `run table <README.rst>`__. Figures come from the run that each
+sentence names. Figures through the SRAM macros rest on their typical-only
+Liberty and are estimates, and timing before detailed routing uses the
+flow's parasitic estimates, not sign-off's extraction.
+
+Results by target
+-----------------
+
+Picture. The README shows run 11's database after the clock tree and
+global route, with four rows between the stacked memories on the left and
+right edges.
+
+Milestones. Run 08 was the first routed database, judged by a whole
+``signoff run`` (both modes, every corner). Run 11 built the level from an
+empty build folder with ``make signoff``, and run 12 (`Run 12: port register
+skew and the recovery's slew <r12_port_skew_slew.rst>`__) redid its
+post-route repair and recovery with the fixes for its two failed checks.
+
+Cells. ``signoff --only size`` on run 05's netlist counted 90,007 cells at
+synthesis. The size check allows at most 150,000.
+
+Core clock at SS. The flow's own timing was -4.2 ps of setup after
+routing (run 11), -7.6 ps after the two clock buffer swaps for port skew,
++6.4 ps after 27 data path Vt swaps and +5.0 ps after the leakage recovery
+(run 12). Run 12's whole sign-off run found +5.0 ps at the worst mode and
+corner on the recovered database.
+
+Hold at SS and FF. Sign-off found +3.0 ps at the worst mode and corner in
+run 12. The flow's figures after the recovery are +19.6 ps at SS and
++3.0 ps at FF.
+
+Fabric clock. Sign-off met 400 MHz with 75 ps of uncertainty at every
+corner in run 08.
+
+Outline. The core is 146.2 x 220.3 um, 54.0% placed and 57% routed (50.1%
+of the core outside the macros), from runs 03 and 08. Run 03 ran on
+``4bbe989`` with edits and run 08 on ``987138f``.
+
+Scan. There are 16 chains of 899 or 900 flops and 2 lockup latches. The
+flush of all 16 chains (``scripts/scan_flush.sh``) passed on run 12's
+final netlist.
+
+Core clock tree. From ``report_clocks.tcl`` on run 12's ``biu_final.odb``
+the skew is 114.5 ps at SS and 91.1 ps at FF, and the macro clock pins lie
+-41.9 to +35.6 ps from the flops' mean at SS. The port registers are
+within +29.7 ps (SS) and +41.6 ps (FF) of their mean, the farthest being
+``u_pair_intake/pair_ready`` after two clock buffers went to SLVT (run 11:
++79.5 ps). Sign-off's port skew in run 12 is 30.5 ps at SS, 36.9 ps at TT
+and 41.7 ps at FF against 50 ps, with 0 of 826 port registers over, and no
+clock pin is over its slew limit. The target is macro pins near the flops'
+mean, 60 ps of slew at TT and port registers within sign-off's 50 ps.
+
+Hold buffers. The count was 11,457 in run 05, 10,748 with gated branch
+balance (run 06), 2,901 with the chains reordered along the tree (run 07),
+2,734 routed (run 08), 2,841 after the tree (run 09) and 3,026 after the
+tree in runs 10 and 11.
+
+Logic checks. Size, structure, equivalence, RTL match, crossings and the
+gate-level bench pass on run 12's final netlist, and the frozen check
+(recovered against closed) passes 24 of 24 items.
+
+Bench, mutants and coverage. At ``df50bca`` (and ``3b197bc``) the bench
+passes 11 of 11 runs, the mutant run kills 29 of 30 over all modules and
+19 of 20 in control (bars 26 of 30 and 14 of 20), and coverage is 99.6% of
+lines and 98.9% of branches (bar 90%), in CI. Survivors 4 and 92 are proved
+to leave every output that the block reads unchanged by
+``tests/mutants/prove_survivors.sh`` (run in CI, proofs at ``c5b45c9``).
+
+Four-state reset run. ``scripts/four_state.sh`` found no unknown control
+output after reset on run 12's final netlist.
+
+Detailed routing. Run 11 ended with 0 router violations after 158.9
+minutes, with the stacked memories four rows apart. Runs 05, 08 and 09
+left 2 M4 spacing violations with them abutted.
+
+Whole sign-off. Run 12 (``SIGNOFF_RECORD=1 make signoff`` at ``e4a0b31``)
+ended SIGNOFF OPEN in 36 minutes. All 28 checks that apply passed, and the
+one open item was the step goal, then locked at the two-lane 448 cycles.
+Run 11 had failed the electrical and clocks checks. The step goal is now
+locked at 576 cycles, the one-lane limit, with a die area goal of at most
+33,100 um2, and ``signoff/pending`` is empty. A run of the bench,
+placement and goals checks on run 12's build passes both goals (547 cycles,
+33,014 um2). The whole sign-off run has not been repeated under the new
+limits.
+
+Vt mix. In ``13_leakage.txt`` of run 12 the recovered database is 1.8%
+SLVT, 3.8% LVT and 94.4% RVT by count, against 19.1%, 6.1% and 74.7% for the
+closed one. TT leakage fell from 1.347 to 1.192 mW, of which the macros take
+1.160 mW, so the standard cells went from 0.187 to 0.032 mW. Run 12's
+recovery counted only cells of LEF class CORE in that report, which left out
+the 403 tie cells. The cell report of run 12's sign-off run counts them and
+gives 1.8% SLVT, 3.7% LVT and 94.4% RVT of 96,774 cells, and the recovery now
+counts the mix in the same way.
+
+Since run 12
+------------
+
+The figures in the README come from run 12 at ``e4a0b31`` unless a row names
+another run. The commits after it change no flow input that alters a
+result. The bench, its cases and CI gained checks, and their ``signoff run
+--only lock,design,bench,coverage,mutants,gatesim`` passes every item at
+``df50bca``. ``make`` stops on a thread count from its command line. One
+comment in the recovery script changed, its stamp with it, so ``make``
+redid the recovery and the GDS, and the database came out byte for byte
+equal. The locked limits then took the one-lane step limit and the die
+area goal, and the cell report fails ``make signoff`` when the Vt mix is
+missed. The recovery stage now also writes the leakage record (below).
+
+Leakage record
+--------------
+
+The recovery stage writes ``build/flow/reports/13_leakage_record.rst``. It
+gives, for the closed database (``12_eco``) and the recovered one
+(``13_recover``), the TT leakage in total, of the macros and of the
+standard cells, the Vt mix by count and by area (fillers, decaps and taps
+left out, tie cells in), and the worst setup and hold slack in both modes
+at SS and FF. The functional figures come from the recovery's own session.
+A second session times both databases with the shift constraints. It gives
+each cell of the closed database its recovered flavor rather than loading
+the libraries and parasitics again. The stage fails, and removes the
+recovered database, when a slack that was not negative before the recovery
+is negative after it, or a negative one is worse. A figure that cannot be
+read fails the stage too. ``BIU_RECORD_PROBE=hold`` raises the hold
+uncertainty of the recovered database in shift mode to show the failure.
+
+Open items in detail
+--------------------
+
+Port skew and slew. Run 12's repair put the leaf and branch buffers above
+``u_pair_intake/pair_ready`` on SLVT, which brought the port registers
+within 41.7 ps of their mean (limit 50). No pin is over the 320 ps slew
+limit, because the recovery keeps the repair's swaps and puts back any swap
+that raises a net over 310 ps.
+
+Thin margins. ``scan_en_buffer_2_45/A`` is 1 ps under the slew limit at FF
+in sign-off (319 ps), and ``pair_ready`` is 8.3 ps inside the port skew
+limit at FF. The flow's extraction reads the same 319 ps. The repair's slew
+target is the limit itself, and the recovery leaves nets that were over its
+310 ps guard before it as they were. A target under the limit for the
+repair has not been tried.
+
+Repair by route. The repair's Vt swaps closed run 12's setup misses with no
+wire change. Where swaps do not suffice, the repair's resizer and a new
+route of the changed nets remain. That route is a pass of the router over
+the die, which in run 11's first attempt took 41 minutes for one iteration
+and left 757 violations on a clean layout, and was stopped (`Run 11: make
+signoff from an empty build folder <r11_clean_signoff.rst>`__). The
+``BIU_ECO_REROUTE`` setting is part of the repair's stamp, so a ``make``
+without it redoes the repair.
+
+Clock slew at global route. The repair needed to upsize and split the
+drivers of two gated leaves whose buffers stand far from their flops (runs
+08 to 11). Moving such a buffer onto its loads has not been tried.
+
+``make signoff`` in one piece. From an empty build folder (run 11) it did
+not run in one piece. It was stopped in the post-route repair, and after
+the fixes of ``547daa8`` (Vt swaps named no cell under a bracketed
+hierarchy) and ``202f9fd`` (the synthesis rule lost its stamp) the same
+command finished from the routed database. Its parts took 4 hours 47
+minutes (synthesis to the stopped repair, of which 2 hours 39 minutes of
+detailed routing) and 1 hour 10 minutes (repair, recovery and GDS 24
+minutes, the signoff run and the project's scripts 46 minutes). Run 13 ran
+``make signoff`` in a fresh clone of ``524b031``. Every database from
+synthesis to the post-route repair was byte for byte equal to runs 11 and
+12 (4 hours 9 minutes to there, beside other jobs). It was stopped in the
+recovery, so the clone's GDS and signoff run were not made (`Run 13: make
+signoff in a fresh clone <r13_clean_checkout.rst>`__). Run 12's repair,
+recovery and GDS took 30 minutes (11:05 to 11:35) and its sign-off run 36.
+
+One bonded lane. Trial synthesis ran far over the cell estimate, so the
+block has one lane. Its step limit is 576 cycles, and the workload run
+measures 547.
+
+Test weaknesses
+---------------
+
+The signoff command's mutant run counts mutants 4 and 92 as survivors.
+
+Mutant 92 (reset inverted in a bank's add-stage clock enable) changes
+``force_data`` only while ``force_valid`` is low, where the interface
+leaves it undefined, so no bench check can catch it.
+``tests/mutants/prove_survivors.sh`` proves by induction that it leaves the
+bank's macro ports, flags and, once a drain has loaded it, its drained value
+unchanged (seen to fail on ``tests/mutants/bad_92.sed``). That a drain
+request never meets an update in the same cycle is not proved there.
+``tests/unit/run_drain_update.sh`` (in CI) checks it by simulation in each
+of the bench's 11 runs, with a checker bound into the four banks (about
+11,000 updates and 4,860 drain requests a bank, never in one cycle, and
+its ``--bad`` build fails as it should). That is a test, not a proof.
+
+Mutant 4 is proved equivalent at the crossbar's valid outputs by the same
+script, but the signoff command's own proof gives up on it.
+
+A second draw of mutants (``signoff run --only mutants --seed 2``) passes
+both bars (27 of 30 over all modules, 15 of 20 in control) but left 8
+survivors. Two showed bench gaps and are now caught:
+
+- Mutant 102 (a write to any register at a high-half word offset empties
+  the table staging register), by ``test=ahb`` (``staging_keeps``).
+- Mutant 29 (the rounding of one component of ``v = w - rnd(cos u, 14)``
+  follows the sign of ``cos`` alone), by ``test=edges``, whose ``rounding``
+  case now has, for each component and each of ``ua`` and ``ub``, an angle
+  where ``cos u`` is an exact half before it rounds, with that component of
+  ``u`` negative.
+
+With both, ``signoff run --only lock,design,bench,coverage,mutants,gatesim``
+passed every item, and the second draw left 6 survivors. Those have no
+better test yet:
+
+==========  ======================================================================
+mutant      change and what is known
+==========  ======================================================================
+0           The topology streamer's lane valid follows the fetch stage in the
+            first cycle of a core reset. By reasoning the lane is in reset then
+            too. Not proved.
+4           The crossbar survivor above.
+96          The fabric reset notice goes to REQUEST in place of CLEARED while
+            the fabric is in reset.
+99          The topology walk reports done one cycle after compute start.
+            Compute end also waits for the pair stream and the lane, and a
+            trial with the empty-pairs case at full pair rate did not catch it
+            either. By the latencies of the two pipelines the first word seems
+            to reach the lane before a one-beat pair stream can be done. Not
+            proved.
+100         A power-saving clock enable of one lane entry is held on while that
+            entry is free. By reasoning its extra loads are overwritten before
+            use. Not proved.
+104         The high bit of bank 3's beat need is inverted where it selects the
+            crossbar's room.
+==========  ======================================================================
+
+Closed: configuration unit test
+-------------------------------
+
+The configuration unit test's ERROR response after 8 wait states (against
+the specified 6 or 7) came from its late synchronizer model, not the RTL.
+Where a core edge falls on a fabric edge (core phase 2250 ps), the simulator
+can order the edge before the change, which already takes the change one
+edge late, and the model then drew a second time at the next edge. No
+two-flop synchronizer takes a change two edges late. The model now gives
+each change one draw, the bench checks each access kind against its own
+range in the interface description (register accesses and table writes 5 or
+6, where it allowed 7), and ``run_config.sh`` runs the 2250 ps phase. With
+the old model the tightened bench fails at that phase (ERROR after 8,
+register accesses after 7). With the new one a sweep of 357 core phases (3
+to 2,495 ps in steps of 7) with 6 seeds each passed all 2,142 runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8fbf7a3``, the last change to ``rtl/``. The
+first full pass (run 05) called for no RTL change. On the netlist after the
+clock tree, ``signoff run --only size,structure,crossings,equiv,rtl,gatesim``
+passed every item, and the timing misses that remained after routing were
+left to the flow and its post-route repair. Run 08's whole sign-off run on
+the routed netlist called for none either. Every logic, bench and
+gate-level item passed, and its misses lay in the grid and the constraints.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and is listed in this section with it.
+
+Building and testing in full
+----------------------------
+
+CI runs ``make ci`` through ``.ci/run``. It runs the model's tests, the unit
+benches, the drain and update check over the bench, ``signoff run --only
+lock,design,bench,coverage,mutants``, and beside them the flow through
+global placement and scan stitching with the floorplan and scan check, and
+``signoff run --early`` on the stitched database. It ends with a line
+``N passed, N failed``.
+
+==================================  ===========================================================
+command                             result
+==================================  ===========================================================
+``make synth``                      ORFS synthesis into ``build/flow/``
+``make place``                      the project's stages through detailed placement
+``make cts``                        the clock tree, with timing repair at SS, FF and TT
+``make route``                      global and detailed routing
+``make final``                      filler, the post-route repair (Vt swaps first, the resizer
+                                    and a new route only for what they leave), the leakage
+                                    recovery with its record, and ``biu_final.odb``, ``.v``
+                                    and ``.gds``
+``make signoff``                    all of the above, the clock, cell, scan flush and
+                                    four-state reports, then ``signoff run signoff/biu.toml``
+                                    (``SIGNOFF_RECORD=1`` also writes ``runs/signoff.csv``,
+                                    ``SIGNOFF_BUILD=0`` judges the build folder as it is)
+``make views``                      the hand-off views from ``biu_final.odb``: LEF, netlist,
+                                    SDC, SPEF and a Liberty model per corner, in
+                                    ``build/flow/views/``
+``make check-floorplan``            floorplan and scan targets on the placed design
+``python3 model/gen_cases.py``      regenerates the bench cases in ``tests/cases/``
+``python3 scripts/gen_rsqrt.py``    regenerates the rsqrt table in the RTL and the model
+==================================  ===========================================================
+
+To compare grids before routing, this gives a static drop estimate of the
+VDD grid on a placed database::
+
+   BIU_IR_DB=7_detail_place.odb openroad -exit -no_init flow/scripts/ir_estimate.tcl
+
+Each stage of the flow depends on a stamp of its inputs' content
+(``scripts/stamp.sh``), so a stage is redone when a script, the constraints
+or a setting changes, not when a file is merely newer. ``build/`` is scratch
+space and is never committed. ``make signoff`` ends
+with a line ``N passed, N failed`` and leaves its log in
+``build/flow/signoff.log`` and the signoff report in ``build/signoff/``.
+
+Times. ``make ci`` took 19 minutes on 15 cores in a fresh clone of ``8da48f9`` (9
+passed, 0 failed), beside a detailed route on 8 threads. Alone it took 15
+minutes at ``3fbe3d6``. The flow step is most of that time.
+
+``make signoff`` takes about 5 hours 10 minutes from an empty build folder.
+In run 11 its parts took 4 hours 47 minutes to the final stage and the
+stopped repair, 24 minutes for the repair, recovery and GDS, and 46 minutes
+for the signoff run, with 2 hours 39 minutes of detailed routing.
+
+The flow runs on a pinned 8 threads, so that a run repeats exactly. Runs 10
+and 11 gave equal databases up to global route on 4 and 8 threads. The
+thread count is part of every physical stage's stamp, so ``make`` stops on a
+``NUM_CORES`` given on its command line rather than redo the level.
