@@ -11,9 +11,9 @@ pairs, and adds both kinds of force per particle. The sums leave as a stream
 of force records. The chip's 256-bit halo ring, which moves particle records
 between neighbouring tiles, passes through the block in exactly two cycles.
 
-The block is one flat level of about 50,000 standard cells and nine SRAM
-macros in ASAP7. What you see at the ports and registers is defined in the
-`interface description <interface.rst>`__. The units, their internal
+The block is one flat level of 90,007 standard cells at synthesis and nine
+SRAM macros in ASAP7. What you see at the ports and registers is defined in
+the `interface description <interface.rst>`__. The units, their internal
 interfaces and the exact arithmetic are fixed in the `microarchitecture
 description <microarchitecture.rst>`__, and the `integration notes
 <integration.rst>`__ give the port budgets and the views that are handed over.
@@ -31,7 +31,8 @@ fabric clock ``fab_clk``     400 MHz, asynchronous to ``core_clk``, uncertainty
 scan shift                   100 MHz, 16 balanced chains, clock gating throughout
 step time                    at most 448 cycles for the defined workload
                              (576 with one bonded lane)
-size                         about 50,000 cells (an estimate) and nine macros
+size                         about 50,000 cells (an estimate, which the
+                             planned size below replaces) and nine macros
 outline                      1.5 times as tall as wide, 54% utilization after
                              the scan swap, 2 um macro halos
 routing                      signals on M2 to M7, supply mesh on M8 and M9
@@ -82,7 +83,7 @@ unit                        module                  rate
 step control                ``biu_step_ctrl``       phase of the step
 position intake             ``biu_pos_intake``      one position a cycle into three copies
 topology streamer           ``biu_topo_streamer``   one word a cycle, with its three positions
-bonded lane (two)           ``biu_bond_lane``       one word every two cycles, up to three
+bonded lane (one)           ``biu_bond_lane``       one word every two cycles, up to three
                                                     updates
 pair intake                 ``biu_pair_intake``     one beat a cycle, up to three updates
 scatter crossbar            ``biu_scatter_xbar``    six slots in, one update a bank a cycle out
@@ -94,24 +95,65 @@ configuration crossing      ``biu_config_cdc``      one access at a time
 configuration               ``biu_config``          registers and table ports
 ==========================  ======================  ==========================================
 
-The two lanes take words alternately, so together they match the streamer's
-word a cycle. ``BONDED_LANES`` sets the number of lanes. The plan is two, and
-one is accepted if trial synthesis runs over, in which case the step limit
+``BONDED_LANES`` sets the number of lanes. Two lanes take words alternately,
+so together they match the streamer's word a cycle. The plan was two, and one
+is accepted if trial synthesis runs over, in which case the step limit
 becomes 576 cycles. There are never more than two, because the three position
 copies deliver the three positions of one word per cycle.
-
-The block is built with one lane (``BONDED_LANES = 1``). The trial synthesis
-gave 207,609 cells with two lanes and 127,037 with one, against an estimate of
-50,000, so one lane comes nearest. The lane then takes a word every two
-cycles, and the workload's step takes 547 cycles against the one-lane limit
-of 576. The figures and the choice are recorded in the run record of the
-trial synthesis (``runs/r01_trial_synthesis.rst``).
 
 Particle p lives in accumulator bank ``p[1:0]`` at entry ``p[7:2]``. The
 crossbar adds updates to the same particle before they are queued, which is
 exact because accumulation is modular. An update reaches its bank entry within
 five cycles of leaving the crossbar when there is no contention, and the
 banks' forwarding depth rests on that bound.
+
+Planned size
+------------
+
+The block is built with one lane (``BONDED_LANES = 1``). Its planned size is
+90,007 cells at synthesis (the size check on run 05's netlist, and the
+netlist of runs 08 to 13), with 11,888 um2 of cells before the scan swap.
+The estimate of 50,000 cells was low because it did not foresee that each
+lane holds about twenty shared multipliers (12 to 21 bits, Booth partial
+products and a carry-save tree) with their pipeline registers. Trial synthesis (run 01) gave 207,609 cells with two
+lanes and 127,037 with one, synthesized with every submodule kept. Run 03
+kept only the units as modules and flattened everything below them, which let
+the multipliers simplify on constant and shared inputs, and gave 90,016 cells
+on an RTL just before the freeze.
+
+One lane comes nearest to the estimate, and the requirements accept it when
+trial synthesis runs over. The lane takes a word every two cycles, so the
+step limit is 576 cycles, and the testbench's workload run measures 547 (at
+commit ``0390f93``). The trial figures and the choice are in the record `Run
+01: trial synthesis and the number of bonded lanes
+<../runs/r01_trial_synthesis.rst>`__.
+
+The cells of each unit at synthesis are counted below on the synthesized
+netlist of runs 08 to 13 (byte for byte the same in runs 08, 11 and 13), with
+the area from the cells' LEF sizes.
+
+==========================  ==========  ==========
+unit                        cells       um2
+==========================  ==========  ==========
+bonded lane                 42,322      5,539
+scatter crossbar            22,678      2,874
+accumulator banks (four)    10,416      1,329
+configuration               5,365       705
+pair intake                 4,332       715
+force drain                 1,732       262
+halo ring                   1,024       172
+topology streamer           794         118
+configuration crossing      613         86
+AHB-Lite slave              403         49
+position intake             142         22
+step control                25          3
+top level and wrappers      161         14
+total                       90,007      11,888
+==========================  ==========  ==========
+
+The scan swap, the clock tree, the hold buffers and the post-route repair add
+to this. Run 12's final database holds 96,774 standard cells with 13,920 um2,
+as its cell report counts them (fillers, decaps and taps left out).
 
 Clocks
 ------
@@ -455,8 +497,9 @@ core at 54%                                           21,385
 ====================================================  ==========
 
 At 1.5 times as tall as wide this is a core of about 119 x 179 um. The first
-synthesis replaces the cell estimate. Hold padding and clock-tree buffers come
-on top of the 54%.
+synthesis replaced the cell estimate (see Planned size), and with its cells
+after the scan swap the core is 146.2 x 220.3 um (run 03). Hold padding and
+clock-tree buffers come on top of the 54%.
 
 Bands and macros
 ~~~~~~~~~~~~~~~~
