@@ -193,12 +193,21 @@ signoff:
 	mkdir -p $(BUILD) && BUILD=$(BUILD) bash scripts/signoff.sh 2>&1 | tee $(BUILD)/signoff.log
 
 # Hand-off views
-# The final rule writes the database along with the GDS. On a database that
-# is not routed the views stop at the SPEF.
+# The final rule writes the database along with the GDS. The views read the
+# parasitics that the recovery timed, so they need a routed database.
 VIEWS := $(BUILD)/views
+VIEW_FILES := biu.gds biu.lef biu.v biu_func.sdc biu_shift.sdc biu_ss.spef biu_ff.spef biu_tt.spef \
+  biu_ss.lib biu_ff.lib biu_tt.lib
+
+# The SPEF reader and the model writer work mostly on one thread
+VIEWS_THREADS ?= 2
+VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
 .PHONY: views
-views: $(addprefix $(VIEWS)/,biu.gds biu.lef biu.v biu.sdc biu.spef biu_ss.lib biu_ff.lib biu_tt.lib)
+views: $(VIEWS)/manifest.sha256
+
+$(VIEWS)/manifest.sha256: $(addprefix $(VIEWS)/,$(VIEW_FILES)) scripts/views_manifest.sh
+	bash scripts/views_manifest.sh $(VIEWS)
 
 $(BUILD)/biu_final.odb: $(BUILD)/biu_final.gds ;
 
@@ -206,12 +215,26 @@ $(VIEWS)/biu.gds: $(BUILD)/biu_final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(eval $(call inputs,views,flow/scripts/write_views.tcl flow/scripts/write_liberty.tcl $(STAGE_SCRIPTS)))
-$(VIEWS)/biu.lef $(VIEWS)/biu.v $(VIEWS)/biu.sdc $(VIEWS)/biu.spef &: $(BUILD)/biu_final.odb $(BUILD)/views.inputs
+$(eval $(call inputs,views,flow/scripts/write_views.tcl constraints/biu_shift.sdc constraints/biu_scan.sdc $(STAGE_SCRIPTS)))
+$(eval $(call inputs,views_models,flow/scripts/write_liberty.tcl $(STAGE_SCRIPTS)))
+
+# A session can read the constraints of one mode only, so the shift mode
+# gets a session of its own
+$(VIEWS)/biu.lef $(VIEWS)/biu.v $(VIEWS)/biu_func.sdc &: $(BUILD)/biu_final.odb $(BUILD)/views.inputs
 	mkdir -p $(BUILD)/logs
-	$(OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+	BIU_VIEWS_MODE=func $(VIEWS_OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+
+$(VIEWS)/biu_shift.sdc: $(BUILD)/biu_final.odb $(BUILD)/views.inputs
+	mkdir -p $(BUILD)/logs
+	BIU_VIEWS_MODE=shift $(VIEWS_OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(BUILD)/logs/views_shift.log
+
+# ASAP7 has one extraction rule set, so every corner takes the recovered
+# database's SPEF
+$(VIEWS)/biu_%.spef: $(BUILD)/biu_final.odb
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/13_recover.spef $@
 
 # Each corner's timing model is written by a session of its own
-$(VIEWS)/biu_%.lib: $(BUILD)/biu_final.odb $(VIEWS)/biu.spef $(BUILD)/views.inputs
+$(VIEWS)/biu_%.lib: $(BUILD)/biu_final.odb $(VIEWS)/biu_%.spef $(BUILD)/views_models.inputs
 	mkdir -p $(BUILD)/logs
-	BIU_VIEWS_CORNER=$* $(OPENROAD) flow/scripts/write_liberty.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+	BIU_VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/scripts/write_liberty.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
