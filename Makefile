@@ -203,7 +203,7 @@ VIEW_FILES := biu.gds biu.lef biu.v biu_func.sdc biu_shift.sdc biu_ss.spef biu_f
 VIEWS_THREADS ?= 2
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
-.PHONY: views
+.PHONY: views check-views release
 views: $(VIEWS)/manifest.sha256
 
 $(VIEWS)/manifest.sha256: $(addprefix $(VIEWS)/,$(VIEW_FILES)) scripts/views_manifest.sh
@@ -238,3 +238,11 @@ $(VIEWS)/biu_%.spef: $(BUILD)/biu_final.odb
 $(VIEWS)/biu_%.lib: $(BUILD)/biu_final.odb $(VIEWS)/biu_%.spef $(BUILD)/views_models.inputs
 	mkdir -p $(BUILD)/logs
 	BIU_VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/scripts/write_liberty.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+# Read every view back and time the block against its models
+check-views: views
+	mkdir -p $(BUILD)/logs
+	bash scripts/check_views.sh $(VIEWS) 2>&1 | tee $(BUILD)/logs/check_views.log
+
+# Views checked for the hand-off
+release: views check-views

@@ -46,15 +46,27 @@ if [[ ! -f $BUILD/biu_final.gds ]]; then
   exit 1
 fi
 
-# Start the project's scripts on the final netlist and database
+# Write the hand-off views of the final database. With SIGNOFF_BUILD=0 the
+# final stage is taken as it is.
+echo "signoff: views: make views"
+begin=$SECONDS
+keep=()
+if [[ ${SIGNOFF_BUILD:-1} == 0 ]]; then
+  keep=(-o "$BUILD/biu_final.gds")
+fi
+make --no-print-directory views "${keep[@]}"
+finish views $? $((SECONDS - begin))
+
+# Start the project's scripts on the final netlist, database and views
 rm -rf "$logs"
 mkdir -p "$logs"
-names=(clocks cells scan_flush four_state)
+names=(clocks cells scan_flush four_state check_views)
 commands=(
   "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 4 flow/scripts/report_clocks.tcl"
   "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 2 flow/scripts/report_cells.tcl"
   "bash scripts/scan_flush.sh $BUILD/biu_final.v $BUILD/scan_chains.txt"
   "bash scripts/four_state.sh $BUILD/biu_final.v"
+  "bash scripts/check_views.sh $BUILD/views"
 )
 pids=()
 for index in "${!names[@]}"; do
