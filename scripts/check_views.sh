@@ -52,7 +52,9 @@ run() {
   echo "check_views: ${name}: $*"
   "$@" > "$log" 2>&1
   local status=$?
-  grep -E '^(ok|FAIL|note:)' "$log" | sed 's/^/  /'
+  awk '/^(ok|FAIL|note:)/ { shown = ($1 == "FAIL"); print "  " $0; next }
+       shown && /^     / { print "  " $0; next }
+       { shown = 0 }' "$log"
   if [[ $status -eq 0 ]] && ! grep -q '^check_views .*: [0-9]* passed, 0 failed$' "$log"; then
     echo "  no verdict in $log"
     status=1

@@ -9,10 +9,10 @@ set input [expr {[info exists ::env(BIU_VIEWS_ODB)] ? $::env(BIU_VIEWS_ODB) : "b
 file mkdir $out
 
 # A model arc may differ from the block's own timing by this much (ps). The
-# model writer keeps every figure to 0.01 fs, and its clock to output tables
-# move the port net's wire load into the outside load, which on run 12's
-# port nets is worth well under a picosecond; a driver left on the clock pin
-# (25 ps) or another corner's figures (over 100 ps) lie far above it.
+# writer builds each arc from that timing and prints it to 0.01 fs, so the two
+# agree to rounding, while a driver left on the clock pin (25 ps), the 4 fF
+# output loads kept in the model (15 ps) or another corner's figures (over
+# 100 ps) lie far above it.
 set tolerance 2.0
 
 set passed 0

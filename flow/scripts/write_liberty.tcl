@@ -25,12 +25,15 @@ if {![file exists $spef]} {
 read_spef $spef
 puts "Parasitics from $spef"
 
-# Read the constraints without their driving cells. The model writer counts
-# the delay and slew of the clock pin's driver into every arc, and set_drive
-# does not replace a driving cell once it is set. The tile times its own
-# drivers into the pin capacitance of the model.
+# Read the constraints without their driving cells and output loads. The
+# model writer counts the delay and slew of the clock pin's driver into every
+# arc, and set_drive does not replace a driving cell once it is set. It also
+# keeps the 4 fF loads in its clock to output times, where the tile's own
+# load then comes on top of them. The tile times its own drivers and loads.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+rename set_load ""
+proc set_load {args} {}
 utl::teeStringBegin
 read_sdc $root/constraints/biu_func.sdc
 set messages [utl::teeStringEnd]
