@@ -70,8 +70,8 @@ Interfaces and budgets
      - shift clocks
      - ``scan_en``, ``scan_in[15:0]`` in, ``scan_out[15:0]`` out
      - 33
-     - shift SDC
-     - shift SDC
+     - 4,000 (shift), 500 (func)
+     - 4,000 (shift), 500 (func)
    * - ``ring_in``
      - west, at the bank row, M6
      - ``core_clk``
@@ -93,8 +93,16 @@ the pin, so the block delivers that output by the period less the budget.
 Both count from the mean clock arrival at the block's port registers, which is
 the sign-off's convention. The insertion delay from the ``core_clk`` pin to
 those registers is therefore outside the budgets. The Liberty views carry it
-in their arcs, so time the tile with them. The insertion delay itself comes
-from the clock-tree report of the routed run.
+in their arcs, so time the tile with them. Run 12's models give the
+insertion delay of ``core_clk`` as 297 to 451 ps at SS and 167 to 276 ps at
+FF (their clock tree path arcs, from the earliest to the latest register).
+
+The budgets above are the specification's for ``func`` mode. In ``shift``
+mode every port is timed against the 10 ns tester clock, the ``scan_`` ports
+with 4 ns outside the block on each side and the other ports with their
+``func`` budgets. In ``func`` mode ``scan_en`` is held low, and
+``scan_in`` and ``scan_out`` take the loosest core budget of 500 ps so that
+they stay constrained.
 
 Every ready and valid output comes straight from a flop, and every stream port
 is on ``core_clk``. For two abutting tiles the ring budgets leave 100 ps for
@@ -165,61 +173,192 @@ of ``ring_in`` on the west edge and bit n of ``ring_out`` on the east edge are
 at the same height, so the tiles of a row connect with straight M6 wires when
 they abut.
 
+Pins
+----
+
+The block is 148.392 x 222.48 um (run 12's die, 0 to 148.392 in x and 0 to
+222.48 in y). Every signal pin is a small shape on the die edge, 0.024 x
+0.084 um on M5 for the north and south pins and 0.128 x 0.032 um on M6 for
+the ring. The positions below are run 12's, and the LEF view gives every
+shape.
+
+===========================  ======  =====  ====================================
+pins                         edge    layer  position along the edge (um)
+===========================  ======  =====  ====================================
+``pos_``                     north   M5     x = 12.62 to 19.73
+``ahb_``                     north   M5     x = 84.43 to 94.13
+``core_clk``                 north   M5     x = 85.10
+``fab_clk``                  north   M5     x = 87.12
+``core_rst_n``               north   M5     x = 87.89
+``force_``                   north   M5     x = 128.59 to 135.70
+``pair_``                    south   M5     x = 10.13 to 39.89
+``scan_``                    south   M5     x = 0.72 to 146.16
+``ring_in``                  west    M6     y = 62.400 + 0.128 n for bit n
+``ring_out``                 east    M6     y = 62.400 + 0.128 n for bit n
+``VDD``, ``VSS``             none    M9     straps over the die, see Power
+===========================  ======  =====  ====================================
+
+The abstract blocks every routing layer from M1 to M9 over the whole outline,
+so nothing of the tile may route over the block. Connect each pin at the die
+edge on its own layer, and the supplies on M9 over their pins.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the final database to
-``build/flow/views``. All of them describe the routed block after the
-post-route repair and the leakage recovery (``biu_final.odb``).
+``make views`` writes the hand-off views of the final database (the routed
+block after the post-route repair and the leakage recovery,
+``biu_final.odb``) to ``build/flow/views``, and ``make check-views`` reads
+them back against that database. ``make release`` does both, and ``make
+signoff`` runs both as steps of its own. The views described here are run
+12's.
 
-==============  ==================  ===================================================
-file            corner or mode      contents
-==============  ==================  ===================================================
-``biu.gds``     none                layout of the block
-``biu.lef``     none                abstract with the signal pins, ``VDD`` and ``VSS`` on
-                                    M9, and every layer that the block uses blocked over
-                                    the whole outline
-``biu.v``       none                flat netlist after scan stitching, without fillers,
-                                    taps or supply connections
-``biu.spef``    all                 parasitics of the routed wires
-``biu.sdc``     ``func``            the block's constraints with the clock tree built
-``biu_ss.lib``  SS, 0.63 V, 100 C   timing model in ``func`` mode
-``biu_ff.lib``  FF, 0.77 V, 0 C     timing model in ``func`` mode
-``biu_tt.lib``  TT, 0.70 V, 25 C    timing model in ``func`` mode
-==============  ==================  ===================================================
+==================  ==================  =======  ===========================================
+file                corner              mode     how it is made
+==================  ==================  =======  ===========================================
+``biu.gds``         none                none     the final stage's stream of the database
+``biu.lef``         none                none     ``write_abstract_lef`` with every used
+                                                 layer blocked over the outline
+``biu.v``           none                none     ``write_verilog`` of the stitched netlist,
+                                                 without fillers and taps
+``biu_func.sdc``    all three           func     the functional constraints read on the
+                                                 database with its SPEF at all three
+                                                 corners, then written out
+``biu_shift.sdc``   all three           shift    the shift and scan-port constraints, read
+                                                 and written the same way
+``biu_ss.spef``     SS, 0.63 V, 100 C   both     the extraction of the routed wires
+``biu_ff.spef``     FF, 0.77 V, 0 C     both     the same extraction
+``biu_tt.spef``     TT, 0.70 V, 25 C    both     the same extraction
+``biu_ss.lib``      SS, 0.63 V, 100 C   func     ``write_timing_model``, SS alone loaded
+``biu_ff.lib``      FF, 0.77 V, 0 C     func     ``write_timing_model``, FF alone loaded
+``biu_tt.lib``      TT, 0.70 V, 25 C    func     ``write_timing_model``, TT alone loaded
+==================  ==================  =======  ===========================================
 
-ASAP7 has one extraction model, so a single SPEF serves every corner.
+The folder also holds ``manifest.txt``, which repeats this table with the
+database and commit that the views came from, and ``manifest.sha256`` with
+the checksum of every file.
 
-Time the tile with the Liberty models. Every arc starts at the block's pin and
-includes the insertion delay of ``core_clk`` or ``fab_clk`` inside the block,
-but no driver at the pins and no on-chip variation derate, so you apply your
-own drivers and derate as for any other cell. An arc holds one value, the
-late arrival of its corner, so check hold at the tile with ``biu_ff.lib``.
+ASAP7 has one extraction rule set, so the three SPEF files hold the same
+extraction. It was made by the post-route repair, and the leakage recovery
+after it changes no wire, only the Vt flavor of cells of equal footprint.
+Each SPEF is named for the corner whose model was written from it, so that
+your flat runs read the parasitics of each corner from a file of that
+corner.
 
-``biu.sdc`` is meant for timing the block's netlist with ``biu.spef``. Its
-port delays refer to register clock pins inside the block, so they do not
-apply to the Liberty models. Its driving cell (``BUFx4_ASAP7_75t_R``) and its
-4 fF output loads are the block's own assumptions at the pins.
+The SDC views contain no procedure and no file of the project. Their port
+delays refer to the register clock pin nearest the mean arrival at all three
+corners, so they serve the netlist with its SPEF at any corner. Their driving
+cell (``BUFx4_ASAP7_75t_R``) and their 4 fF output loads are the block's own
+assumptions at the pins. Their port delays do not apply to the Liberty
+models.
 
-The views cover ``func`` mode only. Shift mode has no model and no written
-SDC among them, and its constraints are ``constraints/biu_shift.sdc`` with
-``constraints/biu_scan.sdc`` in the repository. The Liberty models contain
-no power data. The netlist has no supply connections, so it serves simulation
-and timing but not LVS.
+The models describe ``func`` mode only, and shift mode has its SDC view and
+no model. Each Liberty model is written in a session that has loaded its
+corner alone.
+With several corners loaded, the model writer gives every model the slow
+corner's clock to output times, which would hide hold misses in the tile.
+The models are written from the functional constraints without their driving
+cells, because the writer counts the clock pin's driver into every arc, and
+without their 4 fF output loads, which the writer would keep in every clock
+to output time beneath your own load. Every pin therefore sees an ideal edge
+and no outside load, and you time your own drivers and loads with the model.
+The writer also leaves out the on-chip variation derates (5% on cells and
+wires, 10% on the macros) and the clock uncertainty, so you apply your own
+derates and uncertainty as for any other cell.
 
-The timing of the nine macros rests on typical-only Liberty with a 10%
-derate, so every arc through a macro in the Liberty views is an estimate.
+Time the tile with propagated clocks. Each model carries the block's clock
+insertion delay in the clock tree path arcs of ``core_clk`` and ``fab_clk``,
+and with an ideal clock OpenSTA takes that delay out of every clock to output
+time (420 ps at SS in run 12's model).
+
+The setup and hold arcs are single values, one for a rising and one for a
+falling pin. A clock to output arc is a table over the load and holds the late
+arrival of its corner only. Check hold in the tile with ``biu_ff.lib``, and
+allow for the early arrival, which in run 12 lies up to 17.0 ps before the
+late one at FF and 36.6 ps at SS (both on a ``scan_out`` pin).
+
+The capacitance of an output pin is the block's own wire and pins on that
+port's net, mostly under 1 fF but up to 23.6 fF (``force_index[5]``), and the
+tables count it as part of the load. With no load of yours they give the
+block's own arrival. With a load they treat the port's wire as one lump at
+the driver and miss its resistance in series with your load, so with 4 fF on
+every output run 12's models give clock to output times up to 5.8 ps (SS) and
+7.9 ps (FF) earlier than the block's own, both at ``force_index[0]``. The
+models contain no power data, and the supplies are power pins (``pg_pin``)
+with the corner's nominal voltage.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.sh`` reads every view back and fails on any mismatch,
+and on any view that is missing or that a tool cannot read:
+
+* Every file matches its checksum in the manifest.
+* The LEF, read into the final database in OpenROAD, has the die's size and
+  exactly the database's pins, directions, uses, layers and shapes, and blocks
+  M1 to M9 over the outline.
+* The GDS, read in KLayout, holds the block ``biu`` on the die and a label for
+  every pin on that pin's layer and shape.
+* The netlist, linked in OpenROAD, has the database's ports, directions and
+  cells. Each corner's SPEF annotates every net of it, and both SDC views
+  read on it without a warning.
+* Each Liberty model loads in OpenSTA with exactly the netlist's ports.
+* At SS and FF, every setup, hold and clock to output figure of the model
+  lies within 2 ps of the block's own timing on the netlist and SPEF of that
+  corner, for a rising and a falling pin. The block is timed as the model
+  writer times it, with no driving cells, derates, uncertainty or outside
+  load. The block's setup figure is the data delay from the pin, less the
+  capture clock's latency, plus the register's setup time, and its hold
+  figure the reverse. The model's figures are read from its arcs in a netlist
+  around it, with propagated clocks. A port that has a figure on one side
+  only fails.
+
+The model writer keeps figures to 0.01 fs and builds every arc from the
+block's own timing at that corner, so the two should agree to rounding. In
+run 12 no figure differs by more than 0.001 ps. A driver left on the clock
+pin (about 25 ps) or another corner's figures (over 100 ps) lie far outside
+the 2 ps.
+
+On run 12's views the check passed all 9 steps in 26 minutes on 2 threads,
+with sessions of at most 1.6 GB. Each corner of the block takes about 10
+minutes, most of it in one path search for each port and edge. The check
+fails on a spoiled copy: ``scripts/check_views.sh --bad lef`` moves
+``ring_in[0]`` to M4 and fails on the pin layers (8 s). ``--bad liberty``
+changes the SS setup of a rising ``pos_data[0]`` to -100 ps. Its model step,
+run alone on the block figures of the passing run, fails on the setup arcs
+(model -100.00 ps, block -150.99 ps). The whole ``--bad liberty`` run, which
+times the block again, has not been run.
+
+``make views`` on run 12 was run in parts, which add up to about 16
+minutes on 2 threads: the functional session (abstract, netlist and SDC) 5
+minutes, the shift session 4, the GDS and SPEF copies under a minute, and the
+three timing models 6 minutes together. The SDC sessions, with all three
+corners loaded, took at most 4.1 GB, and a model session 2.0 GB.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on the block's M8 and M9 mesh. The
-block keeps its own static drop within 3% of the supply on each rail, counted
-from those pins. The drops of the levels add, so your grid must deliver the
-supply at the block's pins within what remains of the chip's budget after
-that 3%. The block's power comes from the sign-off's power check on the final
-netlist with the activity of the testbench's ``+test=workload`` run. It has
-not been measured yet.
+The grid is a mesh on M8 and M9 over M7 to M5 straps and the M1 and M2 rails.
+The block's supply pins are its M9 straps, seven for each supply, 1.6 um wide
+and 21.6 um apart, running from y = 1.071 to 221.409 um (run 12):
+
+=========  =====  ==========================================
+pin        layer  straps at x (um, left edge, each 1.6 wide)
+=========  =====  ==========================================
+``VSS``    M9     2.28 + 21.6 k, k = 0 to 6
+``VDD``    M9     5.48 + 21.6 k, k = 0 to 6
+=========  =====  ==========================================
+
+The M8 straps of the mesh run across them underneath at the same width and
+pitch, but they are not pins, and the abstract blocks M8 like every other
+layer. Run your M9 supply straps onto the block's M9 pins, along their
+length, since the block has no M9 of its own elsewhere.
+
+The block keeps its own static drop within 3% of the supply on each rail,
+counted from those pins. The drops of the levels add, so your grid must
+deliver the supply at the block's pins within what remains of the chip's
+budget after that 3%. The block's power comes from the sign-off's power check
+on the final netlist with the activity of the testbench's ``+test=workload``
+run. It has not been measured yet.
 
 Scan
 ----
@@ -237,6 +376,31 @@ block also drives the test enable of every clock gate from ``scan_en``, so you
 connect nothing else for the gates. Hold ``scan_en`` low in func mode. The
 fabric flops form one segment of one chain, with a lockup latch at each end.
 The chain lengths come from the scan stage of the routed run.
+
+What the views rest on
+----------------------
+
+* The nine SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) have a
+  typical-only Liberty, which the block's sign-off times with a 10% derate at
+  every corner. Every figure through a macro is therefore an estimate, in the
+  sign-off as in the block's own timing. No port figure of run 12's models
+  starts or ends at a macro (the view check notes 0 such ports at SS and FF),
+  so the port arcs rest on the kit's cells alone, while the internal paths
+  through the macros are estimates. The models leave out the 10% derate,
+  like every other on-chip variation derate.
+* The macros have no layout in the kit. In ``biu.gds`` they are empty cells,
+  so the GDS shows their place and pins only through the block's wiring and
+  cannot serve DRC or LVS inside a macro.
+* The netlist has no supply connections, so it serves simulation and timing,
+  not LVS.
+* The views are run 12's final database. Its whole sign-off run met every
+  setup, hold, slew and port skew check in both modes at every corner (setup
+  +5.0 ps, hold +3.0 ps at the worst mode and corner), but the block is not
+  signed off, because the specification's step goal of 448 cycles is the
+  two-lane figure and the one-lane block takes 547 cycles.
+* The SPEF comes from the flow's extraction, and the sign-off extracts
+  afresh. On run 12's worst slew pin (``scan_en_buffer_2_45/A``) both read
+  319 ps at FF.
 
 What is not verified
 --------------------
