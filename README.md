@@ -15,10 +15,9 @@ synthesis gave 207,609 cells with two lanes (run 01). The block therefore has
 one lane, a planned size of 90,007 cells at synthesis (run 05) and a step
 limit of 576 cycles, of which the workload takes 547.
 
-![layout at global route](runs/r11_global_route.png)
+![routed layout](runs/r14_routed.png)
 
-Run 11's database after the clock tree and global route (macros blue, flops
-orange, other cells green).
+Run 14's final GDS, signal layers M2 to M7 (`make routed-image`).
 
 ## Targets and results
 
@@ -28,50 +27,58 @@ results](runs/history.rst) tells the longer story of each row.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| step time, workload | 576 cycles with one lane (448 with two) | 547 cycles | bench `+test=workload`, `0390f93` |
-| cells | about 50,000 (an estimate) | 90,007 at synthesis | run 05, `5071368` |
-| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | run 12, `e4a0b31` |
-| hold at SS and FF | met after extraction | +3.0 ps, worst mode and corner | run 12, `e4a0b31` |
-| fabric clock | 400 MHz, 75 ps uncertainty | met at every corner | run 08, `987138f` |
+| whole sign-off | SIGNOFF PASS from one `make signoff` | SIGNOFF PASS, 28 checks pass, 6 of 6 steps | run 14, `2536912` |
+| step time, workload | 576 cycles with one lane (448 with two) | 547 cycles | run 14, `2536912` |
+| cells | about 50,000 (an estimate) | 90,007 at synthesis | run 14, `2536912` |
+| die area at RTL freeze | at most 33,100 um2 | 33,014 um2 | run 14, `2536912` |
+| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | run 14, `2536912` |
+| hold at SS and FF | met after extraction | +3.0 ps at FF, worst mode | run 14, `2536912` |
+| fabric clock | 400 MHz, 75 ps uncertainty | met at every corner | run 14, `2536912` |
 | outline | 1.5:1, 54% after the scan swap | 146.2 x 220.3 um core, 54.0% placed | runs 03 and 08, `987138f` |
-| scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed | run 12, `e4a0b31` |
-| port registers | within 50 ps of their mean | 41.7 ps at FF, 0 of 826 over | run 12, `e4a0b31` |
-| detailed routing | no violation | 0 violations | run 11, `202f9fd` |
-| logic checks | every item passes | every item passes | run 12, `e4a0b31` |
-| bench | every run passes | 11 of 11 | function checks, `df50bca` |
+| scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed | run 14, `2536912` |
+| port registers | within 50 ps of their mean | 30.5, 36.9 and 41.7 ps at SS, TT and FF | run 14, `2536912` |
+| slew | at most 320 ps | 319 ps at FF (`scan_en_buffer_2_45/A`) | run 14, `2536912` |
+| detailed routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | run 14, `2536912` |
+| bench | every run passes | 15 of 15 items | run 14, `2536912` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | function checks, `df50bca` |
 | coverage | 90% of lines and branches | 99.6% lines, 98.9% branches | function checks, `df50bca` |
-| four-state reset run | no control output unknown | none unknown | run 12, `e4a0b31` |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% by count | run 12, `e4a0b31` |
-| TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 | run 12, `e4a0b31` |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, step goal (then 448) open | run 12, `e4a0b31` |
+| four-state reset run | no control output unknown | none unknown | run 14, `2536912` |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells | run 14, `2536912` |
+| TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 | run 14, `2536912` |
 
 ## What is closed and what is open
 
-The specification, reference model, RTL (frozen at `8fbf7a3`), testbench
-and the flow from synthesis to GDS are in place, and `make signoff` runs
-them in one command. The design is not signed off.
+Run 14 ran `SIGNOFF_RECORD=1 make signoff` in one piece in a fresh clone of
+`2536912` with an empty build folder and ended SIGNOFF PASS, with every
+project script passing and `signoff/pending` empty ([record](runs/r14_clean_signoff.rst)).
+The figures above come from that run. Its lock check was N/A in the clone,
+which has no locked copy beside it; `signoff lock` passes in this checkout.
 
-- Run 12's whole sign-off run ended SIGNOFF OPEN. Every check that applies
-  passed, and the one open item was the step goal, then locked at the
-  two-lane 448 cycles. The goal is now the one-lane 576 cycles and `signoff/pending` is
-  empty. The bench, placement and goals checks pass on run 12's build, but
-  no whole sign-off run has been made under the new limits.
-- Thin margins: `scan_en_buffer_2_45/A` is 1 ps under the 320 ps slew limit
-  at FF (319 ps), and `pair_ready` is 8.3 ps inside the port skew limit at
-  FF.
-- Not tried: a slew target under the limit for the post-route repair, and
-  moving far clock buffers onto their loads. A repair that routes again
-  costs a router pass over the die (41 minutes in run 11).
-- `make signoff` has not run in one piece from an empty build folder. Run
-  11 was restarted after two fixes, and run 13 was stopped in the recovery.
+Later commits add the hand-off views and their check, the leakage record,
+and a repair that aims 10% under the slew limit and routes only the changed
+nets. No `make signoff` has run on them yet. Open items:
+
+- Thin margins in run 14's database: 319 ps at `scan_en_buffer_2_45/A`
+  against the 320 ps slew limit at FF, and +3.0 ps of hold at FF on the
+  scan link from `pair_ready`. The new repair targets 288 ps
+  ([run 15](runs/r15_repair_margin.rst)). Its trial reached 0 nets over the
+  target and a route of the changed nets with 0 violations, but the
+  recovery, GDS and sign-off on it have not run.
+- Clock tree, first to improve: in the worst setup path the launch clock
+  reaches `g_lane[0].u_bond_lane/s13_m[13]` at 444 ps through a delay
+  buffer before the stage 12 clock gate, and the capture clock reaches
+  `total[1].u_mult.sum_q[18]` at 358 ps, so the path loses about 86 ps to
+  skew between two gated branches of the lane (114.5 ps of `core_clk` skew
+  at SS).
 - The signoff command's mutant run counts mutants 4 and 92 as survivors.
   Both are proved harmless at the outputs that the block reads, but the
   drain-against-update condition under mutant 92 is only simulated. A
   second draw leaves mutants 0, 4, 96, 99, 100 and 104 with no better test.
   Mutants 0, 99 and 100 are argued to be harmless, not proved.
+- The view check was run on run 12's views, not in `make signoff`; release
+  1.0 is not declared.
 
-The history gives each item in full.
+The [history](runs/history.rst) gives each item in full.
 
 ## Building and testing
 
@@ -92,11 +99,13 @@ minutes on its own at `3fbe3d6`.
 | `make synth`, `place`, `cts`, `route` | the flow up to that stage in `build/flow/` |
 | `make final` | filler, post-route repair, leakage recovery and its record, `biu_final.odb` and `.gds` |
 | `make signoff` | everything above, the project's reports and scripts, then `signoff run signoff/biu.toml` |
-| `make views` | LEF, netlist, SDC, SPEF and a Liberty model per corner in `build/flow/views/` |
+| `make views` | GDS, LEF, netlist, SDC of both modes, SPEF and a Liberty model per corner in `build/flow/views/` |
+| `make check-views` | reads every view back and checks the models against the block's timing |
+| `make routed-image` | the layout picture above, from the final GDS |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 
-`make signoff` takes about 5 hours 10 minutes from an empty build folder
-(run 11). A stage is redone only when the content of its inputs changes. The
+`make signoff` took 4 hours 41 minutes from an empty build folder (run
+14). A stage is redone only when the content of its inputs changes. The
 flow runs on a pinned 8 threads, which are part of every stage's inputs, so
 `make` stops on a `NUM_CORES` from its command line. The documents start at the
 [document index](doc/index.rst), and the runs at the [run table](runs/README.rst).
