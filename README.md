@@ -61,9 +61,11 @@ nets. No `make signoff` has run on them yet. Open items:
 - Thin margins in run 14's database: 319 ps at `scan_en_buffer_2_45/A`
   against the 320 ps slew limit at FF, and +3.0 ps of hold at FF on the
   scan link from `pair_ready`. The new repair targets 288 ps
-  ([run 15](runs/r15_repair_margin.rst)). Its trial reached 0 nets over the
-  target and a route of the changed nets with 0 violations, but the
-  recovery, GDS and sign-off on it have not run.
+  ([run 15](runs/r15_repair_margin.rst)). Its sizing leaves 0 nets over the
+  target, and a trial route of 24 changed nets ended with 0 violations, but
+  the repair's own route stage was stopped unfinished (853 violations at 60%
+  of the router's first pass), so `make signoff` at the current commit is
+  not known to pass the repair. Recovery, GDS and sign-off have not run on it.
 - Clock tree, first to improve: in the worst setup path the launch clock
   reaches `g_lane[0].u_bond_lane/s13_m[13]` at 444 ps through a delay
   buffer before the stage 12 clock gate, and the capture clock reaches
