@@ -16,7 +16,7 @@ Picture. The README shows run 11's database after the clock tree and
 global route, with four rows between the stacked memories on the left and
 right edges.
 
-Milestones. Run 08 was the first routed database, judged by a whole
+Main steps. Run 08 was the first routed database, judged by a whole
 ``signoff run`` (both modes, every corner). Run 11 built the level from an
 empty build folder with ``make signoff``, and run 12 (`Run 12: port register
 skew and the recovery's slew <r12_port_skew_slew.rst>`__) redid its
