@@ -326,7 +326,10 @@ fails on a spoiled copy: ``scripts/check_views.sh --bad lef`` moves
 changes the SS setup of a rising ``pos_data[0]`` to -100 ps. Its model step,
 run alone on the block figures of the passing run, fails on the setup arcs
 (model -100.00 ps, block -150.99 ps). The whole ``--bad liberty`` run, which
-times the block again, has not been run.
+times the block again, was run on run 16's views. It passed the layout and
+SS block steps and failed the SS model step on the same arc with the same
+figures, so the script ended with 2 passed and 1 failed (1,006 s on 2
+threads).
 
 ``make views`` on run 12 was run in parts, which add up to about 16
 minutes on 2 threads: the functional session (abstract, netlist and SDC) 5
