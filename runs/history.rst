@@ -159,9 +159,11 @@ were over its 310 ps guard before it as they were. A repair aiming at 288 ps
 (`run 15 <r15_repair_margin.rst>`__, `run 17 <r17_repair_route.rst>`__)
 clears every net by its own estimate, and its route of the changed nets
 ends clean when pin access runs in a session of its own, but after the
-route four scan-enable nets read 331 to 348 ps. The sizing times its rounds
-on the old wires and leaves the new buffer's nets without parasitics, which
-is the likely cause; it is not yet shown.
+route four scan-enable nets read 331 to 348 ps. A probe of those four nets
+showed why: their drivers' slews hardly changed, but each net's new route
+is 10 to 32% more resistive than run 11's, on which the sizing had judged
+it, and the slew of such a net is made mostly in the wire. The next repair
+should split those nets' far loads and judge them on new wires.
 
 Repair by route. The repair's Vt swaps closed run 12's setup misses with no
 wire change. Where swaps do not suffice, the repair's resizer and a new

@@ -53,13 +53,37 @@ moved only a little::
 
 So the layers are not the main cause. The sizing had estimated these nets
 under 288 ps: ``scan_en_buffer_1_855`` read 311.6 ps before the repair and
-310.1 ps after its first upsize. The sizing times each round on the old
-wires' parasitics, which no longer fit a driver that legalization moved,
-and the new buffer's nets (``eco_slew_buffer_1`` splits the net that feeds
-these drivers' branch) have no parasitics at all, which STA takes as no
-wire. Both make the estimate optimistic. That is reasoned from the figures,
-not yet shown: the next step is to time each sizing round on wires estimated
-for the changed and new nets (after an incremental global route), and to
-check the estimate against the extracted figure on these four nets.
+310.1 ps after its first upsize.
+
+Cause of the slew
+-----------------
+
+A probe (``flow/scripts/slew_probe.tcl`` and ``scripts/spef_net_rc.py`` on
+the branch, ``feb2577``) timed the four drivers twice at SS and FF: on the
+sized database with run 11's parasitics, as the sizing saw it, and on the
+routed repair with its own extraction. The drivers' input and output slews
+moved little, but the far loads of their nets came out 44 to 60 ps worse,
+and each net's resistance in the SPEF rose by 10 to 32%:
+
+==========================  ==============  ==============  ==========  ==========
+driver                      output slew ps  worst load ps   net R ohm   net R ohm
+                            sized / routed  sized / routed  run 11      repair
+==========================  ==============  ==============  ==========  ==========
+``scan_en_buffer_1_855``    154.5 / 158.2   286.8 / 347.5   7,301       8,029
+``scan_en_buffer_1_842``    138.3 / 124.8   281.5 / 331.1   5,324       6,989
+``scan_en_buffer_1_860``    145.4 / 140.5   277.8 / 334.9   6,080       7,263
+``scan_en_buffer_1_861``    160.5 / 165.9   286.3 / 335.1   5,304       6,573
+==========================  ==============  ==============  ==========  ==========
+
+The input slews rose only from 53 to 69 ps to 60 to 81 ps, and these
+drivers are fed by the tree's ``scan_en_buffer_2_2`` and ``_3``, not by the
+new ``eco_slew_buffer_1``, so the missing parasitics of the new buffer's
+nets are not the cause. The cause is the wire of each resized driver's own
+net. Its slew is made mostly in the wire (about 150 ps at the driver, 330 to
+350 ps at the far flop), the sizing judged it on run 11's wire, and the
+route of the changed nets, with every other net held, laid a more resistive
+one. A stronger driver barely helps such a net. The repair should split its
+far loads behind a buffer, and judge the result on wires estimated for the
+changed nets or on a second extraction, not on the old wire.
 
 Not run: the recovery, the GDS and the sign-off run on this repair.
