@@ -2357,6 +2357,9 @@ module biu_tb;
     int id [5];
     int entry;
     int errors_before;
+    int reference;
+    real planned;
+    bit matched;
 
     errors_before = error_count;
     pair_hold = 1'b1;
@@ -2417,6 +2420,34 @@ module biu_tb;
       end
     end
     pass("R4 first_cycle_after_fabric_reset");
+
+    // Repeat the first write once the crossing has settled, at the same phase of the two clocks,
+    // which recurs every second fabric cycle. In simulation a synchronizer resolves alike at one
+    // phase, so a reset that was answered in time leaves the first write with the same wait states.
+    if (core_period == 1.0 && fab_period == 2.5) begin
+      matched = 1'b0;
+      /* verilator unroll_disable */
+      for (int attempt = 0; attempt < 4 && !matched; attempt++) begin
+        repeat (attempt) begin
+          @(negedge fab_clk);
+        end
+        issue_at_next_edge(1'b1, ADDR_TOPO + 16'(8 * entry), 32'hC0DE_0001, reference, planned);
+        ahb_wait(reference, data, response, aborted);
+        if (!response && !aborted && (rq_start_cycle[reference % QUEUE] - fab_release_cycle) % 2 == 0) begin
+          matched = 1'b1;
+          if (rq_waits[id[1] % QUEUE] != rq_waits[reference % QUEUE]) begin
+            fail("fabric_reset_first_wait_states",
+                 $sformatf("first write after the fabric reset took %0d wait states, the same write at the same phase %0d",
+                           rq_waits[id[1] % QUEUE], rq_waits[reference % QUEUE]));
+          end else begin
+            pass("fabric_reset_first_wait_states");
+          end
+        end
+      end
+      if (!matched) begin
+        fail("fabric_reset_first_wait_states", "no repeat of the first write started at its clock phase");
+      end
+    end
     ahb_read(ADDR_WORD_COUNT, data, response, aborted);
     if (response || (data !== cfg_word_count && data !== 32'd99)) begin
       fail("fabric_reset_mid_access", $sformatf("WORD_COUNT 0x%08h after a cut write", data));
@@ -2438,6 +2469,7 @@ module biu_tb;
     require("fabric_reset_leaves_core");
     require("fabric_reset_mid_access");
     require("R4 first_cycle_after_fabric_reset");
+    require("fabric_reset_first_wait_states");
     require("first_position_after_core_reset");
     require("core_reset_outputs");
     require("ahb_reset_outputs");
