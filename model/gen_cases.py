@@ -410,6 +410,45 @@ def bank_hits():
     return case
 
 
+def bank_rows():
+    case = Case("bank_rows", 114)
+    rng = case.rng
+    case.word_count = 128
+    case.bond_types, case.angle_types = chain_types(rng)
+
+    def bank3(count):
+        return [4 * entry + 3 for entry in rng.sample(range(64), count)]
+
+    def elsewhere(count):
+        return [4 * rng.randrange(64) + rng.randrange(3) for _ in range(count)]
+
+    # half the words put three rows into bank 3, the rest miss it
+    for n in range(128):
+        i, j, k = bank3(3) if rng.random() < 0.5 else elsewhere(3)
+        case.table[n] = model.topo_word(i, j, k, True, True, True,
+                                        rng.randrange(16), rng.randrange(16), rng.randrange(16))
+
+    # beats with two or three rows in bank 3, between empty beats, so that
+    # the queue of bank 3 empties and refills at every phase of the words
+    for _ in range(3):
+        beats = []
+        for _ in range(160):
+            draw = rng.random()
+            if draw < 0.6:
+                beats.append(empty_beat())
+                continue
+            if draw < 0.75:
+                first, second0 = bank3(2)
+                second1 = elsewhere(1)[0]
+            elif draw < 0.85:
+                first, second0, second1 = bank3(3)
+            else:
+                first, second0, second1 = elsewhere(3)
+            beats.append((first, second0, second1, random_force(rng), random_force(rng), 0b11))
+        case.add_step(random_box(rng, 700), beats)
+    return case
+
+
 def random_case():
     case = Case("random", 111)
     rng = case.rng
@@ -632,7 +671,7 @@ def write_case(case, directory):
 
 
 CASES = [workload, bend, repeat, two_steps, overflow, exclusions, count0, count256, empty_pairs,
-         bank_hits, random_case, rounding, pair_rate]
+         bank_hits, bank_rows, random_case, rounding, pair_rate]
 
 
 def main(argv):

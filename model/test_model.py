@@ -299,7 +299,7 @@ def test_pair_beat_exclusion_and_mask():
 
 CASE_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "bend", "repeat", "two_steps", "overflow", "exclusions", "count0",
-              "count256", "empty_pairs", "bank_hits", "random", "rounding", "pair_rate"]
+              "count256", "empty_pairs", "bank_hits", "bank_rows", "random", "rounding", "pair_rate"]
 CASE_FILES = ["steps", "cfg", "pos", "pair", "force", "flags"]
 
 

@@ -1854,19 +1854,20 @@ module biu_tb;
 
   task automatic test_streams();
     int duplicates_before;
-    string names [6];
+    string names [7];
     require("case_count0");
     require("case_count256");
     require("case_empty_pairs");
     require("case_exclusions");
     require("case_overflow");
     require("case_bank_hits");
+    require("case_bank_rows");
     require("pos_overwrite");
     duplicates_before = duplicates_sent;
-    names = '{"count0", "count256", "empty_pairs", "exclusions", "overflow", "bank_hits"};
+    names = '{"count0", "count256", "empty_pairs", "exclusions", "overflow", "bank_hits", "bank_rows"};
     /* verilator unroll_disable */
     foreach (names[n]) begin
-      stream_case(names[n], names[n] == "bank_hits");
+      stream_case(names[n], names[n] == "bank_hits" || names[n] == "bank_rows");
     end
     if (duplicates_sent > duplicates_before && check_passes.exists("case_count256")) begin
       pass("pos_overwrite");
