@@ -9,6 +9,17 @@ out=${MUTANTS_BUILD:-$root/build/mutants}
 mkdir -p "$out" && out=$(cd "$out" && pwd)
 limit=${MUTANTS_TIMEOUT:-1200}
 
+# --bad runs the proofs of mutants 0, 99 and 100 against a broken design or
+# assumption, where each must find a counterexample
+bad=0
+if [ "${1:-}" = "--bad" ]; then
+  bad=1
+elif [ $# -gt 0 ]; then
+  echo "prove_survivors: unknown option $1"
+  echo "FAIL"
+  exit 2
+fi
+
 # To see the crossbar proof fail, point MUTANT_SED at a mutation that changes an output
 mutant_sed=${MUTANT_SED:-$here/survivor_4.sed}
 # and MUTANT92_SED at one that changes a bank output, such as bad_92.sed
@@ -29,7 +40,10 @@ for tool in sby yosys yosys-smtbmc yices-smt2 z3 timeout diff; do
     exit 1
   fi
 done
-for file in "$mutant_sed" "$mutant92_sed" "$here/bank_add_gate.sv" "$here/bank_add_gate.sby" "$here/xbar_equivalence.sv" "$here/xbar_equivalence.sby" "$here/bank_idle_input.sv" \
+for file in "$here/survivor_0.sed" "$here/survivor_99.sed" "$here/bad_0.sed" "$here/bad_100.sed" "$here/pair_intake_enables.sed" \
+            "$here/lane_reset.sv" "$here/lane_reset.sby" "$here/lane_alloc.sv" "$here/lane_alloc.sby" "$here/walk_done.sv" \
+            "$here/walk_done.sby" "$here/pair_done_age.sv" "$here/pair_done_age.sby" \
+            "$mutant_sed" "$mutant92_sed" "$here/bank_add_gate.sv" "$here/bank_add_gate.sby" "$here/xbar_equivalence.sv" "$here/xbar_equivalence.sby" "$here/bank_idle_input.sv" \
             "$here/bank_idle_input.sby" "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" \
             "$root/rtl/biu_scatter_xbar.sv" "$root/rtl/biu_acc_bank.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.sv"; do
   if [ ! -f "$file" ]; then
@@ -57,6 +71,49 @@ run_sby() {
     fail "$name ended ${result:-without a result}, see $dir/sby.log"
   fi
 }
+
+# Copy the sources of a proof into its own folder
+lane_sources="biu_pkg.sv biu_clock_gate.sv biu_step_ctrl.sv biu_topo_streamer.sv biu_csa_tree.sv biu_mult.sv
+              biu_booth_encode.sv biu_booth_mult.sv biu_round_shift.sv biu_rsqrt_table.sv biu_rsqrt.sv biu_bond_lane.sv"
+prepare() {
+  local name=$1
+  local dir=$out/$name
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  for file in $lane_sources; do
+    cp "$root/rtl/$file" "$dir/"
+  done
+  cp "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$here/$name.sv" "$here/$name.sby" "$dir/"
+  echo "$dir"
+}
+
+# Turn a proof into a bounded search that must find a counterexample. The
+# helper invariants are left out, so that only the proof's own claim can fail.
+make_search() {
+  local dir=$1
+  local name=$2
+  local depth=$3
+  sed -i -e 's/^mode prove$/mode bmc/' -e '/^depth /d' -e "s/^mode bmc\$/mode bmc\ndepth $depth/" \
+         -e 's/^abc pdr$/smtbmc yices/' "$dir/$name.sby"
+  sed -i '/Invariants that make/,/^  end$/d' "$dir/$name.sv"
+}
+
+# Run a search that must end FAIL
+run_search() {
+  local name=$1
+  local dir=$2
+  local started=$SECONDS
+  echo "prove_survivors: $name: running the search in $dir"
+  (cd "$dir" && timeout "$limit" sby -f "$name.sby" > sby.log 2>&1)
+  local result
+  result=$(grep -o 'DONE ([A-Z]*' "$dir/sby.log" | tail -n 1 | sed 's/DONE (//')
+  echo "prove_survivors: $name: ${result:-no result} after $((SECONDS - started)) s"
+  if [ "$result" != "FAIL" ]; then
+    fail "$name found no counterexample in its broken form, see $dir/sby.log"
+  fi
+}
+
+if [ $bad -eq 0 ]; then
 
 # Prove the crossbar against mutant 4
 dir=$out/survivor_4
@@ -105,9 +162,74 @@ if [ "$changed" -ne 2 ] || ! grep -q '^module biu_acc_bank_mutant$' "$dir/biu_ac
 fi
 run_sby bank_add_gate "$dir"
 
-if [ $status -eq 0 ]; then
+fi
+
+# Check that the pair intake's single-clock copy gives each register its own gate's enable
+for pair in "take || reset:port_clk" "port_valid || reset:read_clk" "read_valid || reset:check_clk" \
+            "(push && write_pointer[e]) || reset:row_clk"; do
+  enable=${pair%%:*}
+  clock=${pair##*:}
+  if ! grep -A 5 -F ".enable      ($enable)," "$root/rtl/biu_pair_intake.sv" | grep -q "posedge $clock"; then
+    fail "the pair intake's gate of $clock no longer has the enable $enable"
+  fi
+  if ! grep -q -F "if ($enable) begin" <(sed -f "$here/pair_intake_enables.sed" "$root/rtl/biu_pair_intake.sv"); then
+    fail "pair_intake_enables.sed gives $clock no register with the enable $enable"
+  fi
+done
+if [ "$(sed -f "$here/pair_intake_enables.sed" "$root/rtl/biu_pair_intake.sv" | grep -c 'posedge [a-z_]*_clk')" -ne 0 ]; then
+  fail "pair_intake_enables.sed leaves a register behind a clock gate"
+fi
+
+# Mutant 0: the walk's lane valid without reset
+dir=$(prepare lane_reset)
+if [ $bad -eq 1 ]; then
+  sed -f "$here/bad_0.sed" "$root/rtl/biu_topo_streamer.sv" > "$dir/biu_topo_streamer_mutant.sv"
+  make_search "$dir" lane_reset 12
+  run_search lane_reset "$dir"
+else
+  sed -f "$here/survivor_0.sed" "$root/rtl/biu_topo_streamer.sv" > "$dir/biu_topo_streamer_mutant.sv"
+  run_sby lane_reset "$dir"
+fi
+
+# Mutant 99: the walk done from the cycle after compute start
+dir=$(prepare pair_done_age)
+sed -f "$here/pair_intake_enables.sed" "$root/rtl/biu_pair_intake.sv" > "$dir/biu_pair_intake_enables.sv"
+if [ $bad -eq 1 ]; then
+  sed -i "s/age >= 4'd5/age >= 4'd6/" "$dir/pair_done_age.sv"
+  make_search "$dir" pair_done_age 12
+  run_search pair_done_age "$dir"
+else
+  run_sby pair_done_age "$dir"
+fi
+dir=$(prepare walk_done)
+sed -f "$here/survivor_99.sed" "$root/rtl/biu_topo_streamer.sv" > "$dir/biu_topo_streamer_mutant.sv"
+if [ $bad -eq 1 ]; then
+  sed -i "s/age >= 4'd5/age >= 4'd4/" "$dir/walk_done.sv"
+  make_search "$dir" walk_done 12
+  run_search walk_done "$dir"
+else
+  run_sby walk_done "$dir"
+fi
+
+# Mutant 100: a lane entry's head loaded while the allocation pointer rests on it
+dir=$(prepare lane_alloc)
+if [ $bad -eq 1 ]; then
+  sed -i -f "$here/bad_100.sed" "$dir/biu_topo_streamer.sv"
+  make_search "$dir" lane_alloc 48
+  run_search lane_alloc "$dir"
+else
+  run_sby lane_alloc "$dir"
+fi
+
+if [ $status -eq 0 ] && [ $bad -eq 1 ]; then
+  echo "prove_survivors: the proofs of mutants 0, 99 and 100 each found a counterexample in their broken form"
+  echo "PASS"
+elif [ $status -eq 0 ]; then
   echo "prove_survivors: mutant 4 leaves every crossbar output that a bank reads unchanged"
   echo "prove_survivors: mutant 92 leaves every bank output that the block reads unchanged"
+  echo "prove_survivors: mutant 0 leaves the lane's valid and busy outputs unchanged"
+  echo "prove_survivors: mutant 99 leaves compute end unchanged"
+  echo "prove_survivors: mutant 100 loads only a free lane entry or one that is leaving"
   echo "PASS"
 else
   echo "FAIL"
