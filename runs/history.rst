@@ -70,6 +70,8 @@ passes 11 of 11 runs, the mutant run kills 29 of 30 over all modules and
 lines and 98.9% of branches (bar 90%), in CI. Survivors 4 and 92 are proved
 to leave every output that the block reads unchanged by
 ``tests/mutants/prove_survivors.sh`` (run in CI, proofs at ``c5b45c9``).
+At ``ce2fc6b`` the default draw gives the same figures, and the second
+draw's survivors are answered under Test weaknesses below.
 
 Four-state reset run. ``scripts/four_state.sh`` found no unknown control
 output after reset on run 12's final netlist.
@@ -222,30 +224,85 @@ survivors. Two showed bench gaps and are now caught:
   ``u`` negative.
 
 With both, ``signoff run --only lock,design,bench,coverage,mutants,gatesim``
-passed every item, and the second draw left 6 survivors. Those have no
-better test yet:
+passed every item, and the second draw left 6 survivors (0, 4, 96, 99, 100
+and 104). Two of them now fail the bench, and three more have proofs in
+``tests/mutants/prove_survivors.sh`` (in CI):
 
-==========  ======================================================================
-mutant      change and what is known
-==========  ======================================================================
-0           The topology streamer's lane valid follows the fetch stage in the
-            first cycle of a core reset. By reasoning the lane is in reset then
-            too. Not proved.
-4           The crossbar survivor above.
-96          The fabric reset notice goes to REQUEST in place of CLEARED while
-            the fabric is in reset.
-99          The topology walk reports done one cycle after compute start.
-            Compute end also waits for the pair stream and the lane, and a
-            trial with the empty-pairs case at full pair rate did not catch it
-            either. By the latencies of the two pipelines the first word seems
-            to reach the lane before a one-beat pair stream can be done. Not
-            proved.
-100         A power-saving clock enable of one lane entry is held on while that
-            entry is free. By reasoning its extra loads are overwritten before
-            use. Not proved.
-104         The high bit of bank 3's beat need is inverted where it selects the
-            crossbar's room.
-==========  ======================================================================
+==========  ==============================================  ==============================================
+mutant      change                                          answer
+==========  ==============================================  ==============================================
+96          The fabric reset notice goes to REQUEST in      Caught by ``test=resets``
+            place of CLEARED while the fabric is in         (``fabric_reset_first_wait_states``). The first
+            reset, so after a fabric reset the crossing     write after a minimum-length fabric reset is
+            links one fabric cycle late.                    repeated at the same phase of the two clocks
+                                                            once the crossing has settled, and both must
+                                                            take the same wait states, because the reset
+                                                            is answered within its minimum length. The
+                                                            mutant takes 6 against 5.
+104         The high bit of bank 3's beat need is           Caught by ``test=streams`` with the new case
+            inverted where it selects the crossbar's        ``bank_rows``, whose three steps all drain
+            room. A beat needing two or three rows of       wrong forces. The crossbar unit test already
+            bank 3 is then taken while that queue is        failed on it (its ``particle`` step), but the
+            empty and its reserved rows are still on        draw runs only the block's bench.
+            their way, and the count of reserved rows
+            wraps.
+99          The topology walk reports done from the         Equivalent. ``pair_done_age.sby`` proves that
+            cycle after compute start.                      pair_done never rises before the fifth cycle of
+                                                            compute, and ``walk_done.sby`` proves with
+                                                            that that compute end, the flag's only reader,
+                                                            is the same with the mutated walk. The first
+                                                            word reaches the lane in that same cycle, so
+                                                            the margin is zero cycles.
+100         The head register of lane entry 4 loads         Equivalent. ``lane_alloc.sby`` proves that the
+            whenever the allocation pointer rests on it,    entry under the allocation pointer is free, or
+            not only when a word arrives.                   leaving in that cycle, and that no free entry
+                                                            is marked done. A free entry's head is read
+                                                            only after the next word has loaded it again.
+                                                            That last step is reasoning.
+0           The topology streamer's lane valid follows      Equivalent at the lane's control.
+            the fetch stage in the first cycle of a core    ``lane_reset.sby`` proves that the two valids
+            reset.                                          differ only while reset is high (held two
+                                                            cycles or more, where the specification asks
+                                                            16) and that the lane's valid and busy outputs
+                                                            never differ. The lane's data is argued, not
+                                                            proved: every clock gate of the lane has reset
+                                                            in its enable, so in that cycle each data
+                                                            register loads the same value in both versions.
+4           The crossbar survivor above.                    Unchanged.
+==========  ==============================================  ==============================================
+
+Each proof runs on the real RTL of the step control, the walk, the lane
+and the pair intake, with the crossbar, the banks and the memories as free
+inputs. The walk's and the lane's registers behind clock gates hold only
+data there and are cut to free values. The pair intake's gated registers
+decide pair_done, so ``pair_done_age.sby`` reads a copy in which each is
+written as a register with its gate's enable (``pair_intake_enables.sed``),
+and the script checks each enable against its gate in the RTL.
+``walk_done.sby`` takes as assumptions the walk and lane invariants that
+``lane_alloc.sby`` proves. The signoff command's own proof gives up on
+mutants 0, 99 and 100, so the draw still counts them as survivors.
+
+==========================  ============  ===============  ===============  ========================
+draw                        commit        all modules      control          survivors
+==========================  ============  ===============  ===============  ========================
+``--seed 2``, before        ``8e1ec1c``   28 of 30 (93%)   16 of 20 (80%)   0, 4, 96, 99, 100, 104
+``--seed 2``, after         ``ce2fc6b``   28 of 30 (93%)   18 of 20 (90%)   0, 4, 99, 100
+default, after              ``ce2fc6b``   29 of 30 (97%)   19 of 20 (95%)   4, 92
+==========================  ============  ===============  ===============  ========================
+
+Both draws after the change ran as ``signoff run signoff/biu.toml --only
+lock,design,bench,coverage,mutants`` (with ``--seed 2`` for the second) and
+passed every group, with 15 of 15 bench items, 99.6% of lines and 98.9% of
+branches. The 11 bench runs simulate 577 us in all against 557 us before,
+the streams run growing from 108 to 128 us, and sign-off timed them at
+27.6 s against its 40 s. ``prove_survivors.sh`` passed in 2 minutes 7
+seconds on one core, 43 s of it in the new proofs. ``prove_survivors.sh
+--bad`` searches each new claim against a broken design or assumption (the
+fetch stage's reset also taken away, pair_done one cycle earlier, one
+credit more than the lane has entries) and found a counterexample for
+each. ``tests/mutants/bench_catches.sh`` builds the bench on a mutated copy
+of the RTL and fails on mutants 96 and 104 as above. The gate-level bench
+was not run, because it needs the synthesized netlist.
 
 Closed: configuration unit test
 -------------------------------
