@@ -204,9 +204,10 @@ bank's macro ports, flags and, once a drain has loaded it, its drained value
 unchanged (seen to fail on ``tests/mutants/bad_92.sed``). That a drain
 request never meets an update in the same cycle is not proved there.
 ``tests/unit/run_drain_update.sh`` (in CI) checks it by simulation in each
-of the bench's 11 runs, with a checker bound into the four banks (about
-11,000 updates and 4,860 drain requests a bank, never in one cycle, and
-its ``--bad`` build fails as it should). That is a test, not a proof.
+of the bench's 11 runs, with a checker bound into the four banks (11,131 to
+12,157 updates and about 5,050 drain requests a bank at ``ce2fc6b``, never
+in one cycle, and its ``--bad`` build fails as it should). That is a test,
+not a proof.
 
 Mutant 4 is proved equivalent at the crossbar's valid outputs by the same
 script, but the signoff command's own proof gives up on it.
