@@ -60,12 +60,16 @@ check passing. Open:
 - Thin margins: 319 ps of slew against 320 at FF and +3.0 ps of hold at FF.
   A repair aiming at 288 ps is on the branch `repair-margin`; its route of
   the changed nets now ends clean, but four scan-enable nets came out over
-  the limit after it ([run 17](runs/r17_repair_route.rst)).
+  the limit after it, because their new routes are 10 to 32% more
+  resistive than the wires the sizing judged them on
+  ([run 17](runs/r17_repair_route.rst)).
 - The supply pins are on M9 only; the M8 straps under them are not pins.
 - Clock tree: the worst setup path loses about 86 ps to skew between two
   gated branches of the lane (114.5 ps of `core_clk` skew at SS).
 - Mutants 4 and 92 survive; both are proved harmless at the outputs the
-  block reads, but one condition under mutant 92 is only simulated.
+  block reads, but one condition under mutant 92 is only simulated. A
+  second draw (`--seed 2`) leaves 0, 4, 99 and 100, which the project's
+  own proofs show equivalent, each of 0 and 100 with one step argued.
 
 The [history](runs/history.rst) gives each item in full.
 
