@@ -113,12 +113,34 @@ fi
 run layout env BIU_CHECK_STEP=layout openroad -exit -no_init -threads "$threads" flow/scripts/check_views.tcl
 run gds klayout -b -r flow/scripts/check_gds.py
 
-# Time the block and its model at each corner
+# Time the block and its model at each corner, the corners side by side.
+# A corner whose log lacks a step's verdict fails that step.
+pids=()
 for corner in ss ff tt; do
-  run "block_$corner" env BIU_CHECK_STEP=block BIU_CHECK_CORNER=$corner \
-    openroad -exit -no_init -threads "$threads" flow/scripts/check_views.tcl
-  run "model_$corner" env BIU_CHECK_STEP=model BIU_CHECK_CORNER=$corner \
-    sta -no_init -exit -threads "$threads" flow/scripts/check_views.tcl
+  [[ " $steps " == *" block_$corner "* || " $steps " == *" model_$corner "* ]] || continue
+  echo "check_views: corner $corner started, log in $out/corner_$corner.txt"
+  (
+    run "block_$corner" env BIU_CHECK_STEP=block BIU_CHECK_CORNER=$corner \
+      openroad -exit -no_init -threads "$threads" flow/scripts/check_views.tcl
+    run "model_$corner" env BIU_CHECK_STEP=model BIU_CHECK_CORNER=$corner \
+      sta -no_init -exit -threads "$threads" flow/scripts/check_views.tcl
+  ) > "$out/corner_$corner.txt" 2>&1 &
+  pids+=($!)
+done
+wait "${pids[@]}"
+for corner in ss ff tt; do
+  [[ -f $out/corner_$corner.txt ]] || continue
+  cat "$out/corner_$corner.txt"
+  for name in "block_$corner" "model_$corner"; do
+    [[ " $steps " == *" $name "* ]] || continue
+    if grep -q "^check_views: $name passed ([0-9]* s)$" "$out/corner_$corner.txt"; then
+      passed=$((passed + 1))
+    else
+      grep -q "^check_views: $name FAILED" "$out/corner_$corner.txt" || echo "check_views: $name has no verdict"
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
 done
 
 if [[ ${#failures[@]} -gt 0 ]]; then

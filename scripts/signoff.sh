@@ -46,72 +46,93 @@ if [[ ! -f $BUILD/biu_final.gds ]]; then
   exit 1
 fi
 
-# Write the hand-off views of the final database. With SIGNOFF_BUILD=0 the
-# final stage is taken as it is.
-echo "signoff: views: make views"
-begin=$SECONDS
+# Start the hand-off views and their check, and the project's scripts on
+# the final netlist and database, beside the signoff runs. With
+# SIGNOFF_BUILD=0 the final stage is taken as it is.
+rm -rf "$logs"
+mkdir -p "$logs"
 keep=()
 if [[ ${SIGNOFF_BUILD:-1} == 0 ]]; then
   keep=(-o "$BUILD/biu_final.gds")
 fi
-make --no-print-directory views "${keep[@]}"
-finish views $? $((SECONDS - begin))
-
-# Start the project's scripts on the final netlist, database and views
-rm -rf "$logs"
-mkdir -p "$logs"
-names=(clocks cells scan_flush four_state check_views)
+names=(views check_views clocks cells scan_flush four_state)
 commands=(
+  "make --no-print-directory -j3 views ${keep[*]}"
+  "bash scripts/check_views.sh $BUILD/views"
   "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 4 flow/scripts/report_clocks.tcl"
   "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 2 flow/scripts/report_cells.tcl"
   "bash scripts/scan_flush.sh $BUILD/biu_final.v $BUILD/scan_chains.txt"
   "bash scripts/four_state.sh $BUILD/biu_final.v"
-  "bash scripts/check_views.sh $BUILD/views"
 )
-pids=()
-for index in "${!names[@]}"; do
-  name=${names[$index]}
+
+# Run one step in the background with its log and status. The view check
+# waits for the views, and fails at once when they failed.
+start_step() {
+  local index=$1
+  local name=${names[$index]}
   echo "signoff: ${name}: ${commands[$index]} (log in $logs/$name.log)"
-  (
-    begin=$SECONDS
-    bash -c "${commands[$index]}" > "$logs/$name.log" 2>&1
-    echo "$? $((SECONDS - begin))" > "$logs/$name.status"
-  ) &
+  local begin=$SECONDS
+  bash -c "${commands[$index]}" > "$logs/$name.log" 2>&1
+  echo "$? $((SECONDS - begin))" > "$logs/$name.status"
+}
+pids=()
+(
+  start_step 0
+  read -r status seconds < "$logs/views.status"
+  if [[ $status -eq 0 ]]; then
+    start_step 1
+  else
+    echo "the views failed, so they were not checked" > "$logs/check_views.log"
+    echo "1 0" > "$logs/check_views.status"
+  fi
+) &
+pids+=($!)
+for index in 2 3 4 5; do
+  start_step "$index" &
   pids+=($!)
 done
 
 # Run the signoff command on the whole configuration, both modes, every
 # corner. SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv.
-record=()
+# SIGNOFF_RELEASE=1 adds a second run on the same build with the release
+# bars, under which an open item fails. The command refuses to write the
+# record in a release run, so the two run side by side, and the release run
+# compares its figures with the committed record.
+runs=(signoff)
+arguments=("--out $out")
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
-  record=(--record)
+  arguments[0]="--out $out --record"
 fi
-echo "signoff: signoff: signoff run signoff/biu.toml --out $out ${record[*]}"
-begin=$SECONDS
-signoff run signoff/biu.toml --out "$out" "${record[@]}"
-finish signoff $? $((SECONDS - begin))
-
-# SIGNOFF_RELEASE=1 then applies the release bars, under which an open item
-# fails, in a run of their own on the same build: the signoff command
-# compares a release's figures with the record and refuses to write the
-# record in the same run.
 if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
-  echo "signoff: release: signoff run signoff/biu.toml --release --out ${out}_release"
-  begin=$SECONDS
-  signoff run signoff/biu.toml --release --out "${out}_release"
-  finish release $? $((SECONDS - begin))
+  runs+=(release)
+  arguments+=("--release --out ${out}_release")
 fi
+run_pids=()
+for index in "${!runs[@]}"; do
+  name=${runs[$index]}
+  echo "signoff: ${name}: signoff run signoff/biu.toml ${arguments[$index]} (log in $logs/$name.log)"
+  (
+    begin=$SECONDS
+    signoff run signoff/biu.toml ${arguments[$index]} > "$logs/$name.log" 2>&1
+    echo "$? $((SECONDS - begin))" > "$logs/$name.status"
+  ) &
+  run_pids+=($!)
+done
 
-# Collect the scripts
-wait "${pids[@]}"
-for name in "${names[@]}"; do
+# Collect the signoff runs, then the scripts
+wait "${run_pids[@]}" "${pids[@]}"
+for name in "${runs[@]}" "${names[@]}"; do
   if [[ -f $logs/$name.status ]]; then
     read -r status seconds < "$logs/$name.status"
   else
     status=1
     seconds=0
   fi
-  tail -n 5 "$logs/$name.log"
+  if [[ $name == signoff || $name == release ]]; then
+    cat "$logs/$name.log"
+  else
+    tail -n 5 "$logs/$name.log"
+  fi
   finish "$name" "$status" "$seconds"
 done
 
