@@ -57,7 +57,7 @@ if [[ ${SIGNOFF_BUILD:-1} == 0 ]]; then
 fi
 names=(views check_views clocks cells scan_flush four_state)
 commands=(
-  "make --no-print-directory -j3 views ${keep[*]}"
+  "make --no-print-directory views ${keep[*]}"
   "bash scripts/check_views.sh $BUILD/views"
   "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 4 flow/scripts/report_clocks.tcl"
   "BIU_CHECK_ODB=biu_final.odb openroad -exit -no_init -threads 2 flow/scripts/report_cells.tcl"
@@ -94,33 +94,31 @@ done
 
 # Run the signoff command on the whole configuration, both modes, every
 # corner. SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv.
-# SIGNOFF_RELEASE=1 adds a second run on the same build with the release
-# bars, under which an open item fails. The command refuses to write the
-# record in a release run, so the two run side by side, and the release run
-# compares its figures with the committed record.
+# SIGNOFF_RELEASE=1 then applies the release bars, under which an open item
+# fails, in a second run on the same build. The command refuses to write the
+# record in a release run, and two runs side by side overrun the memory, so
+# the release run follows the recording run.
+signoff_run() {
+  local name=$1
+  shift
+  echo "signoff: ${name}: signoff run signoff/biu.toml $* (log in $logs/$name.log)"
+  local begin=$SECONDS
+  signoff run signoff/biu.toml "$@" > "$logs/$name.log" 2>&1
+  echo "$? $((SECONDS - begin))" > "$logs/$name.status"
+}
 runs=(signoff)
-arguments=("--out $out")
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
-  arguments[0]="--out $out --record"
+  signoff_run signoff --out "$out" --record
+else
+  signoff_run signoff --out "$out"
 fi
 if [[ ${SIGNOFF_RELEASE:-0} == 1 ]]; then
   runs+=(release)
-  arguments+=("--release --out ${out}_release")
+  signoff_run release --release --out "${out}_release"
 fi
-run_pids=()
-for index in "${!runs[@]}"; do
-  name=${runs[$index]}
-  echo "signoff: ${name}: signoff run signoff/biu.toml ${arguments[$index]} (log in $logs/$name.log)"
-  (
-    begin=$SECONDS
-    signoff run signoff/biu.toml ${arguments[$index]} > "$logs/$name.log" 2>&1
-    echo "$? $((SECONDS - begin))" > "$logs/$name.status"
-  ) &
-  run_pids+=($!)
-done
 
 # Collect the signoff runs, then the scripts
-wait "${run_pids[@]}" "${pids[@]}"
+wait "${pids[@]}"
 for name in "${runs[@]}" "${names[@]}"; do
   if [[ -f $logs/$name.status ]]; then
     read -r status seconds < "$logs/$name.status"
