@@ -28,6 +28,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 16     9d8e453     sign-off, cut    +5        0         +3        0         0        18,491        r16_release.rst
 17     cf70cbe     repair route     +6        0         +3        n/a       0        n/a           r17_repair_route.rst
 18     8e1ec1c     route, stopped   n/a       n/a       n/a       0         n/a      n/a           r18_release_stopped.rst
+19     b29ce48     sign-off         +5        0         +3        0         0        18,491        r19_signoff_tail.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
@@ -62,7 +63,10 @@ the repair, and its DRC figure the router's count on the changed nets. Run 18
 ran ``make signoff`` with the record and the release bars in a fresh clone
 of ``8e1ec1c`` and was stopped in detailed routing. Its databases up to
 global routing equal run 16's, and its overflow figure is global
-routing's.
+routing's. Run 19 ran ``make signoff`` with the record and the release bars
+but without the build (``SIGNOFF_BUILD=0``) in a fresh clone of ``b29ce48``,
+on a copy of run 16's build folder; its figures are sign-off's, SIGNOFF
+PASS in both signoff runs.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``); it was

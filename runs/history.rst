@@ -123,6 +123,21 @@ databases are byte for byte those of runs 12 and 14, so the figures of the
 README are the same as theirs. Its record gives what each step and each
 signoff run ended with.
 
+Run 18 (`Run 18: the release run of 8e1ec1c, stopped in detailed routing
+<r18_release_stopped.rst>`__) ran the same in a fresh clone of ``8e1ec1c``.
+With other jobs beside it every stage ran 20 to 75% slower than in run 16,
+and it was stopped in detailed routing, since it could not end before work
+stopped. Its databases up to global routing equal run 16's.
+
+Run 19 (`Run 19: the sign-off steps after the build <r19_signoff_tail.rst>`__)
+ran the steps after the build of ``b29ce48`` on a copy of run 16's build.
+Both signoff runs ended SIGNOFF PASS, the recording run with 29 checks
+passed and the release run under the release bars with 30, its record
+check included, and the views, the view check and the project's four
+scripts passed. The steps took 87 minutes. This is the release bars' first
+whole run on the block, but not the release: the build was copied, not
+made in the clone.
+
 Before the release the post-route repair went back to run 14's: the repair
 aiming 10% under the slew limit (runs 15 and 17) had not yet passed its own
 route and timing stages, and stays on the branch ``repair-margin``.
