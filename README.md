@@ -10,17 +10,20 @@ AHB-Lite slave on a 400 MHz `fab_clk`, holds nine SRAM macros, and is built
 on ASAP7 with one bonded lane (90,007 cells at synthesis, a step limit of
 576 cycles).
 
-**Release 1.0 is not declared yet.** Run 16 ran `make signoff` on
-commit `9d8e453` in a fresh clone with an empty build folder. The flow, the
-leakage record, the hand-off views and the project's five scripts,
-the view check among them, passed, and every database came out byte for byte equal to run 14's, which
-signed off with SIGNOFF PASS. The signoff step itself stopped at once
-(SIGNOFF ERROR), because the signoff command refuses `--record` and
-`--release` in one run; `0b793d5` runs them one after the other. The
-recording run and the release run, started by hand on the same build, had
-not ended when work stopped (no group failed); see
-[run 16](runs/r16_release.rst). Release 1.0 waits for one clean
-`make signoff` of `0b793d5`.
+**Release 1.0 is not declared yet.** Its figures are met, but no single
+clean `make signoff` with the release bars has ended. Run 16 built every
+database, view and script result in a fresh clone of `9d8e453` from an
+empty build folder, byte for byte run 14's, but its signoff step refused
+`--record` and `--release` in one run. Run 19 ran the steps after the build
+of `b29ce48` on a copy of run 16's build: the recording run and the release
+run (release bars, record compared) both ended SIGNOFF PASS, and the views,
+the view check and the four scripts passed
+([run 19](runs/r19_signoff_tail.rst)). Run 18, the clean run of `8e1ec1c`,
+was stopped in detailed routing, because with jobs beside it it could not
+end in time ([run 18](runs/r18_release_stopped.rst)). Release 1.0 waits
+for one clean `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff` of
+`b29ce48` or later, which takes about 5 hours 40 minutes with the machine
+to itself.
 
 ![routed layout](runs/r14_routed.png)
 
@@ -28,13 +31,15 @@ Run 16's final GDS, signal layers M2 to M7 (`make routed-image`), the same pictu
 
 ## Targets and results
 
-Figures are sign-off's from run 14 (`2536912`), whose databases run 16 rebuilt byte for byte at `9d8e453`. Figures through the SRAM macros
+Figures are sign-off's from run 14 (`2536912`), whose databases run 16 rebuilt
+byte for byte at `9d8e453` and run 19 judged again at `b29ce48` with the
+same figures. Figures through the SRAM macros
 rest on their typical-only Liberty and are estimates. The
 [history](runs/history.rst) tells the story of each row.
 
 | target | required | measured |
 |---|---|---|
-| whole sign-off | SIGNOFF PASS from one `make signoff` | run 14: SIGNOFF PASS, 28 checks; run 16: not ended (see above) |
+| whole sign-off | SIGNOFF PASS from one `make signoff` | run 14: SIGNOFF PASS, 28 checks; run 19 on run 16's build: SIGNOFF PASS, 29 checks, and 30 under the release bars |
 | step time, workload | 576 cycles with one lane | 547 cycles |
 | die area at RTL freeze | at most 33,100 um2 | 33,014 um2 |
 | core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner |
@@ -47,16 +52,16 @@ rest on their typical-only Liberty and are estimates. The
 | bench, mutants, coverage | every run; 85% of mutants; 90% of lines and branches | 15 of 15; 29 of 30 and 19 of 20; 99.6% and 98.9% |
 | Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells |
 | TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 |
-| hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in run 16 |
+| hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in runs 16 and 19 |
 
 ## What is closed and what is open
 
 Closed: every target above, with `signoff/pending` empty and the lock
 check passing. Open:
 
-- Release 1.0: one clean `make signoff` of `0b793d5` with
-  `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`, from a fresh clone, with the view
-  check and the release bars.
+- Release 1.0: one clean `make signoff` of `b29ce48` or later with
+  `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`, from a fresh clone with an empty
+  build folder and nothing else on the machine.
 - Thin margins: 319 ps of slew against 320 at FF and +3.0 ps of hold at FF.
   A repair aiming at 288 ps is on the branch `repair-margin`; its route of
   the changed nets now ends clean, but four scan-enable nets came out over
@@ -92,7 +97,9 @@ with the floorplan check and `signoff run --early`. It ends with a line
 | `make views`, `make check-views` | the hand-off views in `build/flow/views/`, and their check |
 | `make signoff` | all of the above, the project's scripts, and `signoff run` |
 
-`make signoff` took 4 hours 41 minutes from an empty build folder (run 14); run 16's build and views took 5 hours 9 minutes, the view check 41 more. A stage is
+`make signoff` took 4 hours 41 minutes from an empty build folder without
+the views and the release bars (run 14). The build takes 4 hours 11 minutes
+alone, and the steps after it 87 minutes with both signoff runs (run 19). A stage is
 redone only when the content of its inputs changes; the flow runs on a
 pinned 8 threads. The documents start at the [index](doc/index.rst), the
 runs at the [run table](runs/README.rst).
