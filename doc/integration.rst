@@ -320,7 +320,9 @@ the 2 ps.
 
 On run 12's views the check passed all 9 steps in 26 minutes on 2 threads,
 with sessions of at most 1.6 GB. Each corner of the block takes about 10
-minutes, most of it in one path search for each port and edge. The check
+minutes, most of it in one path search for each port and edge. The script
+now checks the three corners at once, 2 threads each, and on run 19's views
+it passed all 9 steps in 919 s beside the recording signoff run. The check
 fails on a spoiled copy: ``scripts/check_views.sh --bad lef`` moves
 ``ring_in[0]`` to M4 and fails on the pin layers (8 s). ``--bad liberty``
 changes the SS setup of a rising ``pos_data[0]`` to -100 ps. Its model step,
@@ -329,7 +331,9 @@ run alone on the block figures of the passing run, fails on the setup arcs
 times the block again, was run on run 16's views. It passed the layout and
 SS block steps and failed the SS model step on the same arc with the same
 figures, so the script ended with 2 passed and 1 failed (1,006 s on 2
-threads).
+threads). The script that checks the corners at once did the same on run
+19's views (1,003 s), and its ``--bad lef`` run failed on the pin layers
+in 11 s.
 
 ``make views`` on run 12 was run in parts, which add up to about 16
 minutes on 2 threads: the functional session (abstract, netlist and SDC) 5
