@@ -29,6 +29,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 17     cf70cbe     repair route     +6        0         +3        n/a       0        n/a           r17_repair_route.rst
 18     8e1ec1c     route, stopped   n/a       n/a       n/a       0         n/a      n/a           r18_release_stopped.rst
 19     b29ce48     sign-off         +5        0         +3        0         0        18,491        r19_signoff_tail.rst
+20     ba9f085     GDS, stopped     +6        0         +3        0         0        18,491        r20_release_build.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
@@ -66,7 +67,12 @@ global routing equal run 16's, and its overflow figure is global
 routing's. Run 19 ran ``make signoff`` with the record and the release bars
 but without the build (``SIGNOFF_BUILD=0``) in a fresh clone of ``b29ce48``,
 on a copy of run 16's build folder; its figures are sign-off's, SIGNOFF
-PASS in both signoff runs.
+PASS in both signoff runs. Run 20 ran ``make signoff`` with the record and
+the release bars in a fresh clone of ``ba9f085`` and was stopped after its
+build, before the steps after it; every database equals run 16's, so its
+timing is the flow's after the repair (SS setup, FF hold), equal to run
+13's, and its DRC figure is the router's count at the end of detailed
+routing.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``); it was

@@ -125,9 +125,11 @@ signoff run ended with.
 
 Run 18 (`Run 18: the release run of 8e1ec1c, stopped in detailed routing
 <r18_release_stopped.rst>`__) ran the same in a fresh clone of ``8e1ec1c``.
-With other jobs beside it every stage ran 20 to 75% slower than in run 16,
-and it was stopped in detailed routing, since it could not end before work
-stopped. Its databases up to global routing equal run 16's.
+Every stage ran 20 to 75% slower than in run 16, and it was stopped in
+detailed routing, since it could not end before work stopped. Its
+databases up to global routing equal run 16's. Other jobs ran beside it,
+but run 20, alone, was as slow in the early stages, so the machine's speed
+accounts for much of the delay.
 
 Run 19 (`Run 19: the sign-off steps after the build <r19_signoff_tail.rst>`__)
 ran the steps after the build of ``b29ce48`` on a copy of run 16's build.
@@ -137,6 +139,16 @@ check included, and the views, the view check and the project's four
 scripts passed. The steps took 87 minutes. This is the release bars' first
 whole run on the block, but not the release: the build was copied, not
 made in the clone.
+
+Run 20 (`Run 20: the release run of ba9f085, stopped after its build
+<r20_release_build.rst>`__) ran ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make
+signoff`` in a fresh clone of ``ba9f085`` with an empty build folder and
+nothing else on the machine. Its build passed, and every database is byte
+for byte run 16's. Detailed routing took 215 minutes against run 16's 194,
+and the run was stopped after the build, before the steps after it, which
+could not have ended before work stopped. It resumes in the same clone and
+build folder with the same command; ``make`` then redoes no stage whose
+database exists.
 
 Before the release the post-route repair went back to run 14's: the repair
 aiming 10% under the slew limit (runs 15 and 17) had not yet passed its own

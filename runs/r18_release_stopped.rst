@@ -31,8 +31,11 @@ detailed route, iteration 1 (min)     60.1      over 65
 
 Run 16 had run 17's route (4 threads) beside it for about an hour of its
 detailed route and was 4 hours 48 minutes to the GDS. Run 14, alone, took
-4 hours 11. Jobs beside the build cost it 20 to 75% on every stage, so a
-release run must have the machine to itself.
+4 hours 11. Jobs beside the build were taken to cost it 20 to 75% on every
+stage. Run 20 later ran alone and was as slow in the early stages (clock
+tree 34 minutes), so the machine's own speed accounts for much of the
+delay, and the jobs explain at most part of it
+(``r20_release_build.rst``). A release run still runs alone.
 
 What follows
 ------------

@@ -11,19 +11,16 @@ on ASAP7 with one bonded lane (90,007 cells at synthesis, a step limit of
 576 cycles).
 
 **Release 1.0 is not declared yet.** Its figures are met, but no single
-clean `make signoff` with the release bars has ended. Run 16 built every
-database, view and script result in a fresh clone of `9d8e453` from an
-empty build folder, byte for byte run 14's, but its signoff step refused
-`--record` and `--release` in one run. Run 19 ran the steps after the build
-of `b29ce48` on a copy of run 16's build: the recording run and the release
-run (release bars, record compared) both ended SIGNOFF PASS, and the views,
-the view check and the four scripts passed
-([run 19](runs/r19_signoff_tail.rst)). Run 18, the clean run of `8e1ec1c`,
-was stopped in detailed routing, because with jobs beside it it could not
-end in time ([run 18](runs/r18_release_stopped.rst)). Release 1.0 waits
-for one clean `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff` of
-`b29ce48` or later, which takes about 5 hours 40 minutes with the machine
-to itself.
+clean `make signoff` with the release bars has ended. Run 19 ran the steps
+after the build of `b29ce48` on a copy of run 16's build: the recording
+run and the release run (release bars, record compared) both ended
+SIGNOFF PASS, and the views, the view check and the four scripts passed
+([run 19](runs/r19_signoff_tail.rst)). Run 20, the clean run of
+`ba9f085` with the machine to itself, built every database byte for byte
+as run 16 did and was stopped after its build, since the steps after it
+could not end before work stopped ([run 20](runs/r20_release_build.rst)).
+Release 1.0 waits for that run to resume in its clone and build folder
+with the same command, and for both its signoff runs to pass.
 
 ![routed layout](runs/r14_routed.png)
 
@@ -59,9 +56,8 @@ rest on their typical-only Liberty and are estimates. The
 Closed: every target above, with `signoff/pending` empty and the lock
 check passing. Open:
 
-- Release 1.0: one clean `make signoff` of `b29ce48` or later with
-  `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`, from a fresh clone with an empty
-  build folder and nothing else on the machine.
+- Release 1.0: the steps after the build of run 20 (`ba9f085`, fresh
+  clone, empty build folder), with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`.
 - Thin margins: 319 ps of slew against 320 at FF and +3.0 ps of hold at FF.
   A repair aiming at 288 ps is on the branch `repair-margin`; its route of
   the changed nets now ends clean, but four scan-enable nets came out over
@@ -98,8 +94,9 @@ with the floorplan check and `signoff run --early`. It ends with a line
 | `make signoff` | all of the above, the project's scripts, and `signoff run` |
 
 `make signoff` took 4 hours 41 minutes from an empty build folder without
-the views and the release bars (run 14). The build takes 4 hours 11 minutes
-alone, and the steps after it 87 minutes with both signoff runs (run 19). A stage is
+the views and the release bars (run 14). The build took 4 hours 11 minutes
+in run 14 and 5 hours 34 in run 20, both alone, and the steps after it 87
+minutes with both signoff runs (run 19). A stage is
 redone only when the content of its inputs changes; the flow runs on a
 pinned 8 threads. The documents start at the [index](doc/index.rst), the
 runs at the [run table](runs/README.rst).
