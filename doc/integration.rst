@@ -322,7 +322,8 @@ On run 12's views the check passed all 9 steps in 26 minutes on 2 threads,
 with sessions of at most 1.6 GB. Each corner of the block takes about 10
 minutes, most of it in one path search for each port and edge. The script
 now checks the three corners at once, 2 threads each, and on run 19's views
-it passed all 9 steps in 919 s beside the recording signoff run. The check
+it passed all 9 steps in 919 s beside the recording signoff run, and on
+the release views of run 20 in 670 s. The check
 fails on a spoiled copy: ``scripts/check_views.sh --bad lef`` moves
 ``ring_in[0]`` to M4 and fails on the pin layers (8 s). ``--bad liberty``
 changes the SS setup of a rising ``pos_data[0]`` to -100 ps. Its model step,

@@ -140,15 +140,19 @@ scripts passed. The steps took 87 minutes. This is the release bars' first
 whole run on the block, but not the release: the build was copied, not
 made in the clone.
 
-Run 20 (`Run 20: the release run of ba9f085, stopped after its build
+Run 20 (`Run 20: the release run of ba9f085, in two parts
 <r20_release_build.rst>`__) ran ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make
 signoff`` in a fresh clone of ``ba9f085`` with an empty build folder and
-nothing else on the machine. Its build passed, and every database is byte
-for byte run 16's. Detailed routing took 215 minutes against run 16's 194,
-and the run was stopped after the build, before the steps after it, which
-could not have ended before work stopped. It resumes in the same clone and
-build folder with the same command; ``make`` then redoes no stage whose
-database exists.
+nothing else on the machine. Its build passed in 20,032 s, and every
+database is byte for byte run 16's. Detailed routing took 215 minutes
+against run 16's 194, and the run was stopped after the build, before the
+steps after it, which could not have ended before work stopped. It resumed
+in the same clone and build folder with the same command: ``make`` redid
+no stage, and the steps after the build passed in 3,742 s with ``9 passed,
+0 failed``. Both signoff runs ended SIGNOFF PASS, the recording run with 29
+checks and the release run under the release bars with 30, its record
+check (16 of 16) included, and the views were built and read back. Run 20
+is the release run of release 1.0 on ``ba9f085``.
 
 Before the release the post-route repair went back to run 14's: the repair
 aiming 10% under the slew limit (runs 15 and 17) had not yet passed its own
@@ -214,7 +218,11 @@ Run 16's ran every step in a fresh clone (the build 4 hours 49 minutes, 194
 of them in the detailed route beside run 17), but its signoff step refused
 ``--record`` and ``--release`` in one run, so the two signoff runs ran by
 hand on the same build after it; ``0b793d5`` runs them one after the
-other.
+other. Run 20, the release run, ran in a fresh clone from an empty build
+folder in two parts, stopped after its build and resumed with the same
+command (20,032 s and 3,742 s). A run in one piece with the record and the
+release bars has not been made; at run 20's speed it takes about 6 hours
+40 minutes.
 
 One bonded lane. Trial synthesis ran far over the cell estimate, so the
 block has one lane. Its step limit is 576 cycles, and the workload run

@@ -1,15 +1,15 @@
-Run 20: the release run of ba9f085, stopped after its build
-===========================================================
+Run 20: the release run of ba9f085, in two parts
+================================================
 
 ``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff`` ran in a fresh ``git
 clone`` of ``ba9f085`` with an empty build folder of its own, beside the
-locked limits, on the pinned 8 threads, from 10:28. Nothing else ran on the
-machine: no bench, proof or probe, and no second flow. The commit's flow
+locked limits, on the pinned 8 threads, from 10:28. During part one nothing else ran on
+the machine: no bench, proof or probe, and no second flow. The commit's flow
 inputs are those of runs 12, 14 and 16, and its ``make signoff`` runs the
 steps after the build in the order that run 19 tried.
 
-Result
-------
+Part one
+--------
 
 The build (synthesis to the GDS, with the leakage record) passed at
 16:01, in 20,032 s (5 hours 34 minutes). The run was stopped a second
@@ -50,23 +50,48 @@ hour, so the jobs beside run 18 explain at most part of its delay. At
 run 20's speed a whole ``make signoff`` with the record and the release
 bars takes over seven hours, more than one working period.
 
-What follows
-------------
+Part two
+--------
 
-The run resumes in the same clone and build folder with the same command,
-``SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1 make signoff``. ``make`` decides by
-the content of each stage's inputs, so it redoes no stage whose database
-exists; the build step then ends at once, and the views, the view check,
-the project's scripts, the recording run and the release run follow. If
-both signoff runs end SIGNOFF PASS and the scripts pass, that run of
-``ba9f085`` is the release run, made from an empty build folder in two
-parts, and its record names both parts. If the clone or its build folder
-is lost, the release run starts again from an empty build folder.
+The run resumed at 16:18, 17 minutes after the stop, in the same clone and
+build folder, with the same command. ``make`` redid no stage: the build
+step passed in 1 s. The steps after the build then ran as in run 19 and
+ended at 17:20, in 3,742 s (62 minutes), with ``9 passed, 0 failed``
+(``r20_signoff_summary.txt``):
 
-Not run
+======================  ========  =========================================
+step                    seconds   result
+======================  ========  =========================================
+views                   1,019     11 views and the manifest
+view check              670       9 of 9 steps passed
+clocks                  341       passed
+cells                   171       passed
+scan flush              185       passed
+four-state reset        35        passed
+signoff, with record    1,878     SIGNOFF PASS, 29 passed
+signoff, release bars   1,863     SIGNOFF PASS, 30 passed, record 16 of 16
+======================  ========  =========================================
+
+The recording run wrote the same 14 figures as the committed
+``runs/signoff.csv`` (setup +5.0 ps, hold +3.0 ps, 547 cycles, 33,014 um2,
+60.7 mW), so the file is unchanged. The release run held the release bars,
+where an open item fails, and compared its figures with that record::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS biu: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Beside part two ran formal proof jobs of one thread each, three at most,
+in a scratch folder of their own; nothing else ran. The steps took less
+time than in run 19 (views 1,019 s against 1,369, the recording run 1,878
+against 2,454, the release run 1,863 against 2,772); the machine's speed
+varies, as noted above.
+
+Release
 -------
 
-The views, the view check, the project's four scripts and both signoff
-runs of this clone have not run yet. The timing of these databases at
-sign-off is run 14's (``r14_clean_signoff.rst``), since they are the same
-files.
+Run 20 is the release run of release 1.0 on ``ba9f085``: ``make
+signoff`` in a fresh clone with an empty build folder, with the record
+and the release bars, ended SIGNOFF PASS in both signoff runs with every
+project step passing and the views built and read back. It ran in two
+parts, 20,032 s and 3,742 s, with the stop between them after the build
+and before any later step had written anything.

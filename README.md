@@ -10,33 +10,28 @@ AHB-Lite slave on a 400 MHz `fab_clk`, holds nine SRAM macros, and is built
 on ASAP7 with one bonded lane (90,007 cells at synthesis, a step limit of
 576 cycles).
 
-**Release 1.0 is not declared yet.** Its figures are met, but no single
-clean `make signoff` with the release bars has ended. Run 19 ran the steps
-after the build of `b29ce48` on a copy of run 16's build: the recording
-run and the release run (release bars, record compared) both ended
-SIGNOFF PASS, and the views, the view check and the four scripts passed
-([run 19](runs/r19_signoff_tail.rst)). Run 20, the clean run of
-`ba9f085` with the machine to itself, built every database byte for byte
-as run 16 did and was stopped after its build, since the steps after it
-could not end before work stopped ([run 20](runs/r20_release_build.rst)).
-Release 1.0 waits for that run to resume in its clone and build folder
-with the same command, and for both its signoff runs to pass.
+**Release 1.0 is `ba9f085`**, signed off by run 20: `SIGNOFF_RECORD=1
+SIGNOFF_RELEASE=1 make signoff` in a fresh clone with an empty build
+folder ended SIGNOFF PASS in the recording run (29 checks) and in the
+release run under the release bars (30 checks, record 16 of 16), with the
+views built and read back and every project step passing (`9 passed, 0
+failed`). The run was stopped once after its build and resumed with the
+same command, which redid no stage ([run 20](runs/r20_release_build.rst)).
 
 ![routed layout](runs/r14_routed.png)
 
-Run 16's final GDS, signal layers M2 to M7 (`make routed-image`), the same picture as run 14's.
+The final layout of runs 14, 16 and 20, whose databases are the same, signal layers M2 to M7 (`make routed-image`).
 
 ## Targets and results
 
-Figures are sign-off's from run 14 (`2536912`), whose databases run 16 rebuilt
-byte for byte at `9d8e453` and run 19 judged again at `b29ce48` with the
-same figures. Figures through the SRAM macros
-rest on their typical-only Liberty and are estimates. The
+Figures are sign-off's from run 20 (`ba9f085`, release 1.0), whose
+databases are byte for byte those of runs 14 and 16. Figures through the
+SRAM macros rest on their typical-only Liberty and are estimates. The
 [history](runs/history.rst) tells the story of each row.
 
 | target | required | measured |
 |---|---|---|
-| whole sign-off | SIGNOFF PASS from one `make signoff` | run 14: SIGNOFF PASS, 28 checks; run 19 on run 16's build: SIGNOFF PASS, 29 checks, and 30 under the release bars |
+| whole sign-off | SIGNOFF PASS from one `make signoff` | run 20: SIGNOFF PASS, 29 checks, and 30 under the release bars |
 | step time, workload | 576 cycles with one lane | 547 cycles |
 | die area at RTL freeze | at most 33,100 um2 | 33,014 um2 |
 | core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner |
@@ -49,15 +44,13 @@ rest on their typical-only Liberty and are estimates. The
 | bench, mutants, coverage | every run; 85% of mutants; 90% of lines and branches | 15 of 15; 29 of 30 and 19 of 20; 99.6% and 98.9% |
 | Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells |
 | TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 |
-| hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in runs 16 and 19 |
+| hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in run 20 |
 
 ## What is closed and what is open
 
 Closed: every target above, with `signoff/pending` empty and the lock
 check passing. Open:
 
-- Release 1.0: the steps after the build of run 20 (`ba9f085`, fresh
-  clone, empty build folder), with `SIGNOFF_RECORD=1 SIGNOFF_RELEASE=1`.
 - Thin margins: 319 ps of slew against 320 at FF and +3.0 ps of hold at FF.
   A repair aiming at 288 ps is on the branch `repair-margin`; its route of
   the changed nets now ends clean, but four scan-enable nets came out over
@@ -93,10 +86,8 @@ with the floorplan check and `signoff run --early`. It ends with a line
 | `make views`, `make check-views` | the hand-off views in `build/flow/views/`, and their check |
 | `make signoff` | all of the above, the project's scripts, and `signoff run` |
 
-`make signoff` took 4 hours 41 minutes from an empty build folder without
-the views and the release bars (run 14). The build took 4 hours 11 minutes
-in run 14 and 5 hours 34 in run 20, both alone, and the steps after it 87
-minutes with both signoff runs (run 19). A stage is
+`make signoff` with the record and the release bars took 5 hours 34
+minutes for the build and 62 minutes for the steps after it (run 20). A stage is
 redone only when the content of its inputs changes; the flow runs on a
 pinned 8 threads. The documents start at the [index](doc/index.rst), the
 runs at the [run table](runs/README.rst).
