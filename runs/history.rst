@@ -243,8 +243,24 @@ request never meets an update in the same cycle is not proved there.
 ``tests/unit/run_drain_update.sh`` (in CI) checks it by simulation in each
 of the bench's 11 runs, with a checker bound into the four banks (11,131 to
 12,157 updates and about 5,050 drain requests a bank at ``ce2fc6b``, never
-in one cycle, and its ``--bad`` build fails as it should). That is a test,
-not a proof.
+in one cycle, and its ``--bad`` build fails as it should).
+
+Two proofs in the same script now prove that condition on the block's RTL
+by induction, with scan_en low. ``drain_phase`` shows that the drain unit
+issues a request only in the step's drain phase, with the step control and
+the drain unit and every other input free. ``drain_idle`` shows that no
+bank gets an update in the drain phase, on the block with its streamer,
+lane, pair intake, crossbar and banks, and with free models of the SRAM
+macros, the configuration, the position intake and the drain unit.
+``tests/mutants/ungate.py`` gives each register behind a clock gate the
+gate's enable, so both run on one clock; the 42 registers inside the lane's
+multipliers and reciprocal square root stay on their stage clocks and are
+cut to free values. Both passed in 24 s at ``ba9f085``'s RTL. ``--bad``
+ends the drain phase at the fourth force word and lets compute end before
+the updates are done, and each search found a counterexample (1 s and 73
+s, at depths of at most 24 and 90 cycles); ``ungate.py`` refused a drain
+unit whose output register had lost its gate. So mutant 92 is harmless at
+every output that the block reads, by proof.
 
 Mutant 4 is proved equivalent at the crossbar's valid outputs by the same
 script, but the signoff command's own proof gives up on it.

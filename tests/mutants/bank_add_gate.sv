@@ -10,8 +10,10 @@
 // drain has passed the add stage, so the block reads it only where this
 // proof holds it equal. Not proved here: that a drain request never meets
 // an update in the same cycle, which would make the bank read an update in
-// place of the drain in both versions alike. tests/unit/run_drain_update.sh
-// checks that in simulation over the block's bench runs.
+// place of the drain in both versions alike. drain_phase.sv and
+// drain_idle.sv prove that condition on the block, and
+// tests/unit/run_drain_update.sh checks it in simulation over the block's
+// bench runs.
 
 module bank_add_gate
   import biu_pkg::*;

@@ -9,7 +9,8 @@ out=${MUTANTS_BUILD:-$root/build/mutants}
 mkdir -p "$out" && out=$(cd "$out" && pwd)
 limit=${MUTANTS_TIMEOUT:-1200}
 
-# --bad runs the proofs of mutants 0, 99 and 100 against a broken design or
+# --bad runs the proofs of mutants 0, 99 and 100 and of drain against update
+# against a broken design or
 # assumption, where each must find a counterexample
 bad=0
 if [ "${1:-}" = "--bad" ]; then
@@ -33,7 +34,7 @@ fail() {
 }
 
 # Check the tools and inputs
-for tool in sby yosys yosys-smtbmc yices-smt2 z3 timeout diff; do
+for tool in sby yosys yosys-smtbmc yices-smt2 z3 timeout diff python3; do
   if ! command -v "$tool" >/dev/null; then
     echo "prove_survivors: $tool not found"
     echo "FAIL"
@@ -44,7 +45,9 @@ for file in "$here/survivor_0.sed" "$here/survivor_99.sed" "$here/bad_0.sed" "$h
             "$here/lane_reset.sv" "$here/lane_reset.sby" "$here/lane_alloc.sv" "$here/lane_alloc.sby" "$here/walk_done.sv" \
             "$here/walk_done.sby" "$here/pair_done_age.sv" "$here/pair_done_age.sby" \
             "$mutant_sed" "$mutant92_sed" "$here/bank_add_gate.sv" "$here/bank_add_gate.sby" "$here/xbar_equivalence.sv" "$here/xbar_equivalence.sby" "$here/bank_idle_input.sv" \
-            "$here/bank_idle_input.sby" "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" \
+            "$here/bank_idle_input.sby" "$here/ungate.py" "$here/drain_phase.sv" "$here/drain_phase.sby" \
+            "$here/drain_idle.sv" "$here/drain_idle.sby" "$here/drain_idle_free.sv" \
+            "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" \
             "$root/rtl/biu_scatter_xbar.sv" "$root/rtl/biu_acc_bank.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.sv"; do
   if [ ! -f "$file" ]; then
     echo "prove_survivors: missing $file"
@@ -221,8 +224,64 @@ else
   run_sby lane_alloc "$dir"
 fi
 
+# A drain request never meets an update in one cycle, the condition that the
+# proof of mutant 92 leaves out. drain_phase proves that drain requests leave
+# the drain unit only in the drain phase, drain_idle that no bank gets an
+# update in it. Units with clock gates run as the single-clock copies that
+# ungate.py writes.
+ungate() {
+  if ! python3 "$here/ungate.py" "$1" "$2"; then
+    fail "ungate.py could not write a single-clock copy of $(basename "$1")"
+  fi
+}
+
+dir=$out/drain_phase
+rm -rf "$dir"
+mkdir -p "$dir"
+cp "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" "$root/rtl/biu_step_ctrl.sv" \
+   "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$here/drain_phase.sv" "$here/drain_phase.sby" "$dir/"
+ungate "$root/rtl/biu_force_drain.sv" "$dir/biu_force_drain.sv"
+if [ $bad -eq 1 ]; then
+  # The last force word marked at index 3, so that the drain phase ends
+  # while reads are still being issued
+  sed -i "s/output_index == 8'd255/output_index == 8'd3/" "$dir/biu_force_drain.sv"
+  make_search "$dir" drain_phase 24
+  run_search drain_phase "$dir"
+else
+  run_sby drain_phase "$dir"
+fi
+
+dir=$out/drain_idle
+rm -rf "$dir"
+mkdir -p "$dir"
+for file in biu_pkg.sv biu_clock_gate.sv biu_sync.sv biu_sram_sp.sv biu_regfile.sv biu_halo_ring.sv \
+            biu_step_ctrl.sv biu_csa_tree.sv biu_mult.sv biu_booth_encode.sv biu_booth_mult.sv \
+            biu_round_shift.sv biu_rsqrt_table.sv biu_rsqrt.sv biu_ahb_slave.sv biu.sv; do
+  cp "$root/rtl/$file" "$dir/"
+done
+for file in biu_topo_streamer.sv biu_bond_lane.sv biu_pair_intake.sv biu_scatter_xbar.sv biu_acc_bank.sv; do
+  ungate "$root/rtl/$file" "$dir/$file"
+done
+cp "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$here/drain_idle.sv" "$here/drain_idle.sby" \
+   "$here/drain_idle_free.sv" "$dir/"
+if [ $bad -eq 1 ]; then
+  # Compute ends without waiting for the updates to finish
+  sed -i 's/ \&\& updates_idle;/;/' "$dir/biu_step_ctrl.sv"
+  make_search "$dir" drain_idle 90
+  run_search drain_idle "$dir"
+  # ungate.py must refuse a register on a gated clock that it cannot match to its gate
+  sed 's/\.gated_clk   (output_clk)/.gated_clk   (output_clk_x)/' "$root/rtl/biu_force_drain.sv" > "$dir/spoiled_drain.sv"
+  if python3 "$here/ungate.py" "$dir/spoiled_drain.sv" "$dir/spoiled_drain_ungated.sv"; then
+    fail "ungate.py accepted a register whose gated clock has no gate"
+  else
+    echo "prove_survivors: ungate.py refused the spoiled drain unit, as it should"
+  fi
+else
+  run_sby drain_idle "$dir"
+fi
+
 if [ $status -eq 0 ] && [ $bad -eq 1 ]; then
-  echo "prove_survivors: the proofs of mutants 0, 99 and 100 each found a counterexample in their broken form"
+  echo "prove_survivors: the proofs of mutants 0, 99 and 100 and of drain against update each found a counterexample in their broken form"
   echo "PASS"
 elif [ $status -eq 0 ]; then
   echo "prove_survivors: mutant 4 leaves every crossbar output that a bank reads unchanged"
@@ -230,6 +289,7 @@ elif [ $status -eq 0 ]; then
   echo "prove_survivors: mutant 0 leaves the lane's valid and busy outputs unchanged"
   echo "prove_survivors: mutant 99 leaves compute end unchanged"
   echo "prove_survivors: mutant 100 loads only a free lane entry or one that is leaving"
+  echo "prove_survivors: no bank gets a drain request and an update in one cycle"
   echo "PASS"
 else
   echo "FAIL"
