@@ -310,9 +310,12 @@ mutant      change                                          answer
 100         The head register of lane entry 4 loads         Equivalent. ``lane_alloc.sby`` proves that the
             whenever the allocation pointer rests on it,    entry under the allocation pointer is free, or
             not only when a word arrives.                   leaving in that cycle, and that no free entry
-                                                            is marked done. A free entry's head is read
-                                                            only after the next word has loaded it again.
-                                                            That last step is reasoning.
+                                                            is marked done. ``lane_head.sby`` proves with
+                                                            the mutant beside the lane that every busy
+                                                            entry holds the same head in both, so every
+                                                            word leaves with the same valid flags and
+                                                            particle numbers, and a cone check shows that
+                                                            the force fields read no head register.
 0           The topology streamer's lane valid follows      Equivalent at the lane's control.
             the fetch stage in the first cycle of a core    ``lane_reset.sby`` proves that the two valids
             reset.                                          differ only while reset is high (held two
@@ -324,6 +327,12 @@ mutant      change                                          answer
                                                             register loads the same value in both versions.
 4           The crossbar survivor above.                    Unchanged.
 ==========  ==============================================  ==============================================
+
+``lane_head.sby`` reads the single-clock copies of the lane and of the
+mutant that ``tests/mutants/ungate.py`` writes. It passed in 48 s, and its
+``--bad`` form, with entry 4's head loading on every cycle, found words
+leaving with other heads. Its cone check was seen to fail when taken from
+``head_word``, which does read the heads.
 
 Each proof runs on the real RTL of the step control, the walk, the lane
 and the pair intake, with the crossbar, the banks and the memories as free

@@ -9,8 +9,8 @@ out=${MUTANTS_BUILD:-$root/build/mutants}
 mkdir -p "$out" && out=$(cd "$out" && pwd)
 limit=${MUTANTS_TIMEOUT:-1200}
 
-# --bad runs the proofs of mutants 0, 99 and 100 and of drain against update
-# against a broken design or
+# --bad runs the proofs of mutants 0, 99 and 100 (both) and of drain against
+# update against a broken design or
 # assumption, where each must find a counterexample
 bad=0
 if [ "${1:-}" = "--bad" ]; then
@@ -47,6 +47,7 @@ for file in "$here/survivor_0.sed" "$here/survivor_99.sed" "$here/bad_0.sed" "$h
             "$mutant_sed" "$mutant92_sed" "$here/bank_add_gate.sv" "$here/bank_add_gate.sby" "$here/xbar_equivalence.sv" "$here/xbar_equivalence.sby" "$here/bank_idle_input.sv" \
             "$here/bank_idle_input.sby" "$here/ungate.py" "$here/drain_phase.sv" "$here/drain_phase.sby" \
             "$here/drain_idle.sv" "$here/drain_idle.sby" "$here/drain_idle_free.sv" \
+            "$here/lane_head.sv" "$here/lane_head.sby" "$here/survivor_100.sed" \
             "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" \
             "$root/rtl/biu_scatter_xbar.sv" "$root/rtl/biu_acc_bank.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.sv"; do
   if [ ! -f "$file" ]; then
@@ -113,6 +114,14 @@ run_search() {
   echo "prove_survivors: $name: ${result:-no result} after $((SECONDS - started)) s"
   if [ "$result" != "FAIL" ]; then
     fail "$name found no counterexample in its broken form, see $dir/sby.log"
+  fi
+}
+
+# Write the single-clock copy of an RTL file, in which each register behind a
+# clock gate takes the gate's enable
+ungate() {
+  if ! python3 "$here/ungate.py" "$1" "$2"; then
+    fail "ungate.py could not write a single-clock copy of $(basename "$1")"
   fi
 }
 
@@ -224,16 +233,39 @@ else
   run_sby lane_alloc "$dir"
 fi
 
+# Mutant 100, the last step: every word leaves the lane with the same head
+# fields, and the force fields read no head register
+dir=$(prepare lane_head)
+sed -f "$here/survivor_100.sed" "$root/rtl/biu_bond_lane.sv" > "$dir/biu_bond_lane_mutant_gated.sv"
+changed=$(diff "$root/rtl/biu_bond_lane.sv" "$dir/biu_bond_lane_mutant_gated.sv" | grep -c '^>')
+echo "prove_survivors: lane_head: mutant made with survivor_100.sed, $changed lines changed"
+if [ "$changed" -ne 2 ] || ! grep -q '^module biu_bond_lane_mutant$' "$dir/biu_bond_lane_mutant_gated.sv"; then
+  fail "the mutation did not apply as one changed line"
+fi
+echo "prove_survivors: lane_head: checking that no head register is in the cone of the force fields"
+if (cd "$dir" && yosys -q -l cone.log -p "read_slang biu_pkg.sv ICGx1_ASAP7_75t_R.sv biu_clock_gate.sv biu_csa_tree.sv biu_mult.sv biu_booth_encode.sv biu_booth_mult.sv biu_round_shift.sv biu_rsqrt_table.sv biu_rsqrt.sv biu_bond_lane_mutant_gated.sv --top biu_bond_lane_mutant; prep -top biu_bond_lane_mutant; flatten; select -assert-count 16 w:*.head; select -assert-min 1 w:head_force_i w:head_force_j %u w:head_force_k %u; select -assert-min 1 w:head_word %ci* w:*.head %i; select -assert-none w:head_force_i w:head_force_j %u w:head_force_k %u %ci* w:*.head %i" > /dev/null 2>&1); then
+  echo "prove_survivors: lane_head: cone check passed"
+else
+  fail "a head register reaches the force fields, or the cone check did not run, see $dir/cone.log"
+fi
+ungate "$root/rtl/biu_bond_lane.sv" "$dir/biu_bond_lane.sv"
+if [ $bad -eq 1 ]; then
+  # Entry 4's head loads on every cycle, so a waiting word loses its head
+  sed -i 's/(((in_valid || e == 4) \&\& alloc_ptr\[e\]) || reset)/(((in_valid || e == 4) \&\& (alloc_ptr[e] || e == 4)) || reset)/' \
+    "$dir/biu_bond_lane_mutant_gated.sv"
+  ungate "$dir/biu_bond_lane_mutant_gated.sv" "$dir/biu_bond_lane_mutant.sv"
+  make_search "$dir" lane_head 40
+  run_search lane_head "$dir"
+else
+  ungate "$dir/biu_bond_lane_mutant_gated.sv" "$dir/biu_bond_lane_mutant.sv"
+  run_sby lane_head "$dir"
+fi
+
 # A drain request never meets an update in one cycle, the condition that the
 # proof of mutant 92 leaves out. drain_phase proves that drain requests leave
 # the drain unit only in the drain phase, drain_idle that no bank gets an
 # update in it. Units with clock gates run as the single-clock copies that
 # ungate.py writes.
-ungate() {
-  if ! python3 "$here/ungate.py" "$1" "$2"; then
-    fail "ungate.py could not write a single-clock copy of $(basename "$1")"
-  fi
-}
 
 dir=$out/drain_phase
 rm -rf "$dir"
@@ -289,6 +321,7 @@ elif [ $status -eq 0 ]; then
   echo "prove_survivors: mutant 0 leaves the lane's valid and busy outputs unchanged"
   echo "prove_survivors: mutant 99 leaves compute end unchanged"
   echo "prove_survivors: mutant 100 loads only a free lane entry or one that is leaving"
+  echo "prove_survivors: mutant 100 leaves every word's head fields unchanged, and no force field reads a head"
   echo "prove_survivors: no bank gets a drain request and an update in one cycle"
   echo "PASS"
 else
