@@ -316,17 +316,27 @@ mutant      change                                          answer
                                                             word leaves with the same valid flags and
                                                             particle numbers, and a cone check shows that
                                                             the force fields read no head register.
-0           The topology streamer's lane valid follows      Equivalent at the lane's control.
-            the fetch stage in the first cycle of a core    ``lane_reset.sby`` proves that the two valids
-            reset.                                          differ only while reset is high (held two
-                                                            cycles or more, where the specification asks
-                                                            16) and that the lane's valid and busy outputs
-                                                            never differ. The lane's data is argued, not
-                                                            proved: every clock gate of the lane has reset
-                                                            in its enable, so in that cycle each data
-                                                            register loads the same value in both versions.
+0           The topology streamer's lane valid follows      Equivalent. ``lane_reset.sby`` proves that the
+            the fetch stage in the first cycle of a core    two valids differ only while reset is high
+            reset.                                          (held two cycles or more, where the
+                                                            specification asks 16) and that the lane's
+                                                            valid and busy outputs never differ.
+                                                            ``lane_reset_data.ys`` proves that a lane whose
+                                                            input valid may also be high while reset is
+                                                            high keeps every register and output, data
+                                                            and flags included, equal to the lane's.
 4           The crossbar survivor above.                    Unchanged.
 ==========  ==============================================  ==============================================
+
+``lane_reset_data.ys`` matches the two lanes' registers and wires by name
+with Yosys (``equiv_make``) and proves all 88,828 equal by induction
+(``equiv_simple``, ``equiv_induct``), leaving out only the input valid and
+``stage_valid``, which differ while reset is high. The induction takes
+every register as loading on each edge; those behind the multipliers'
+stage clocks load on the same edges in both lanes, since each gate's
+enable is among the signals proved equal. The check took 193 s.
+Its ``--bad`` form lets the extra valid in outside reset too, and 767
+signals were left unproven.
 
 ``lane_head.sby`` reads the single-clock copies of the lane and of the
 mutant that ``tests/mutants/ungate.py`` writes. It passed in 48 s, and its

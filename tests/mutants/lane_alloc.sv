@@ -5,7 +5,8 @@
 // under the allocation pointer is free outside reset, except in a cycle in
 // which it moves to the output register (which reads the old head), and
 // that no free entry is done. A free entry's head is then never read before
-// a word arrives and loads it again in both versions. The walk's credits
+// a word arrives and loads it again in both versions, which lane_head.sv
+// proves with the mutant beside the lane. The walk's credits
 // keep at most 16 words between its issue and the lane's output, and the
 // lane has 16 entries, so the queue is full only while its head is leaving.
 // The crossbar's ready, compute start and the memories are free inputs.

@@ -5,10 +5,9 @@
 // holds that the two lane valids differ only while reset is high, given a
 // reset of at least two cycles (the specification's minimum is 16), and
 // that a lane fed by either shows the same valid and busy outputs. Not
-// proved here: the lane's data and its flags, which come from data. While
-// reset is high every clock gate of the lane is open, because each enable
-// is ORed with reset, so each data register loads the same value in both
-// versions.
+// proved here: the lane's data and its flags, which come from data.
+// lane_reset_data.sv proves those: a lane whose input valid may also be
+// high while reset is high keeps every register and output equal.
 
 module lane_reset
   import biu_pkg::*;

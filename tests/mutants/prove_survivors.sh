@@ -48,6 +48,7 @@ for file in "$here/survivor_0.sed" "$here/survivor_99.sed" "$here/bad_0.sed" "$h
             "$here/bank_idle_input.sby" "$here/ungate.py" "$here/drain_phase.sv" "$here/drain_phase.sby" \
             "$here/drain_idle.sv" "$here/drain_idle.sby" "$here/drain_idle_free.sv" \
             "$here/lane_head.sv" "$here/lane_head.sby" "$here/survivor_100.sed" \
+            "$here/lane_reset_data.sv" "$here/lane_reset_data.ys" "$here/lane_reset_data.blacklist" \
             "$root/rtl/biu_pkg.sv" "$root/rtl/biu_clock_gate.sv" \
             "$root/rtl/biu_scatter_xbar.sv" "$root/rtl/biu_acc_bank.sv" "$root/sim/cells/ICGx1_ASAP7_75t_R.sv"; do
   if [ ! -f "$file" ]; then
@@ -203,6 +204,43 @@ else
   run_sby lane_reset "$dir"
 fi
 
+# Mutant 0, the lane's data: a lane whose input valid may also be high while
+# reset is high keeps every register and output equal to the lane's
+dir=$out/lane_reset_data
+rm -rf "$dir"
+mkdir -p "$dir"
+for file in biu_pkg.sv biu_clock_gate.sv biu_csa_tree.sv biu_mult.sv biu_booth_encode.sv biu_booth_mult.sv \
+            biu_round_shift.sv biu_rsqrt_table.sv biu_rsqrt.sv; do
+  cp "$root/rtl/$file" "$dir/"
+done
+cp "$root/sim/cells/ICGx1_ASAP7_75t_R.sv" "$here/lane_reset_data.sv" "$here/lane_reset_data.ys" \
+   "$here/lane_reset_data.blacklist" "$dir/"
+ungate "$root/rtl/biu_bond_lane.sv" "$dir/biu_bond_lane.sv"
+if [ $bad -eq 1 ]; then
+  # The extra valid outside reset as well, where the lanes must part
+  sed -i 's/(EXTRA_VALID \&\& reset \&\& reset_valid)/(EXTRA_VALID \&\& reset_valid)/' "$dir/lane_reset_data.sv"
+fi
+started=$SECONDS
+echo "prove_survivors: lane_reset_data: running yosys in $dir"
+(cd "$dir" && timeout "$limit" yosys -q -l equiv.log -s lane_reset_data.ys > /dev/null 2>&1)
+code=$?
+matched=$(grep -o 'Found [0-9]* \$equiv cells' "$dir/status.txt" 2>/dev/null | grep -o '[0-9]*')
+proven=no
+grep -q 'Equivalence successfully proven!' "$dir/status.txt" 2>/dev/null && proven=yes
+echo "prove_survivors: lane_reset_data: ${matched:-no} signals matched, proven: $proven, after $((SECONDS - started)) s"
+if [ $bad -eq 1 ]; then
+  if [ $code -ne 0 ] || [ -z "$matched" ] || [ "$proven" = yes ]; then
+    fail "lane_reset_data did not find signals that part in its broken form, see $dir/equiv.log"
+  else
+    grep -c 'Unproven' "$dir/status.txt" | sed 's/^/prove_survivors: lane_reset_data: unproven signals: /'
+  fi
+elif [ $code -eq 124 ]; then
+  fail "lane_reset_data did not finish within $limit s, so it is undecided"
+elif [ $code -ne 0 ] || [ -z "$matched" ] || [ "$matched" -lt 10000 ] || [ "$proven" != yes ]; then
+  grep 'Unproven' "$dir/status.txt" 2>/dev/null | head -n 5
+  fail "lane_reset_data did not prove the two lanes equal, see $dir/equiv.log and $dir/status.txt"
+fi
+
 # Mutant 99: the walk done from the cycle after compute start
 dir=$(prepare pair_done_age)
 sed -f "$here/pair_intake_enables.sed" "$root/rtl/biu_pair_intake.sv" > "$dir/biu_pair_intake_enables.sv"
@@ -319,6 +357,7 @@ elif [ $status -eq 0 ]; then
   echo "prove_survivors: mutant 4 leaves every crossbar output that a bank reads unchanged"
   echo "prove_survivors: mutant 92 leaves every bank output that the block reads unchanged"
   echo "prove_survivors: mutant 0 leaves the lane's valid and busy outputs unchanged"
+  echo "prove_survivors: mutant 0 leaves every register and output of the lane unchanged"
   echo "prove_survivors: mutant 99 leaves compute end unchanged"
   echo "prove_survivors: mutant 100 loads only a free lane entry or one that is leaving"
   echo "prove_survivors: mutant 100 leaves every word's head fields unchanged, and no force field reads a head"

@@ -62,8 +62,7 @@ check passing. Open:
   gated branches of the lane (114.5 ps of `core_clk` skew at SS).
 - Mutants 4 and 92 survive; the project's proofs show both harmless at
   the outputs the block reads. A second draw (`--seed 2`) leaves 0, 4, 99
-  and 100, which the project's own proofs show equivalent, mutant 0 with
-  one step argued.
+  and 100, which the project's own proofs show equivalent.
 
 The [history](runs/history.rst) gives each item in full.
 
