@@ -334,7 +334,10 @@ with Yosys (``equiv_make``) and proves all 88,828 equal by induction
 ``stage_valid``, which differ while reset is high. The induction takes
 every register as loading on each edge; those behind the multipliers'
 stage clocks load on the same edges in both lanes, since each gate's
-enable is among the signals proved equal. The check took 193 s.
+enable is among the signals proved equal. ``equiv_induct`` shows that the
+two lanes never part once they have agreed for two cycles; from one state
+they agree until reset has been high for an edge, since only then can the
+valids differ. The check took 193 s.
 Its ``--bad`` form lets the extra valid in outside reset too, and 767
 signals were left unproven.
 
