@@ -17,6 +17,7 @@ release run under the release bars (30 checks, record 16 of 16), with the
 views built and read back and every project step passing (`9 passed, 0
 failed`). The run was stopped once after its build and resumed with the
 same command, which redid no stage ([run 20](runs/r20_release_build.rst)).
+Later commits change only tests, run records and documents.
 
 ![routed layout](runs/r14_routed.png)
 
