@@ -48,7 +48,7 @@ iterations ran faster than run 16's (the third in 40 minutes against
 50, the fourth in 19 against 23). The machine's own speed varies by a third or more from hour to
 hour, so the jobs beside run 18 explain at most part of its delay. At
 run 20's speed a whole ``make signoff`` with the record and the release
-bars takes over seven hours, more than one working period.
+bars takes over seven hours.
 
 Part two
 --------
