@@ -26,7 +26,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 14     2536912     sign-off         +5        0         +3        0         0        18,491        r14_clean_signoff.rst
 15     9d51951     repair, stopped  n/a       n/a       n/a       n/a       n/a      n/a           r15_repair_margin.rst
 16     9d8e453     sign-off, cut    +5        0         +3        0         0        18,491        r16_release.rst
-17     cf70cbe     repair route     +6        0         +3        n/a       0        n/a           r17_repair_route.rst
+17     9d51951+    repair route     +6        0         +3        n/a       0        n/a           r17_repair_route.rst
 18     8e1ec1c     route, stopped   n/a       n/a       n/a       0         n/a      n/a           r18_release_stopped.rst
 19     b29ce48     sign-off         +5        0         +3        0         0        18,491        r19_signoff_tail.rst
 20     ba9f085     sign-off         +5        0         +3        0         0        18,491        r20_release_build.rst
@@ -58,8 +58,8 @@ gives what it reached. Run 16 ran ``make signoff`` with the record and the
 release bars in a fresh clone of ``9d8e453``; its signoff step refused the
 two flags in one run, and the recording run and the release run started by
 hand on the same build had not ended when work stopped. Its databases equal
-run 12's, so its figures are run 14's sign-off figures. Run 17 routed run 15's sized database again with the scripts of
-the branch ``repair-margin`` (``cf70cbe``); its timing is the flow's after
+run 12's, so its figures are run 14's sign-off figures. Run 17 routed run 15's sized database again with scripts grown from
+``9d51951`` that were not kept, so its row names that commit with a ``+``; its timing is the flow's after
 the repair, and its DRC figure the router's count on the changed nets. Run 18
 ran ``make signoff`` with the record and the release bars in a fresh clone
 of ``8e1ec1c`` and was stopped in detailed routing. Its databases up to

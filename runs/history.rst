@@ -156,7 +156,8 @@ is the release run of release 1.0 on ``ba9f085``.
 
 Before the release the post-route repair went back to run 14's: the repair
 aiming 10% under the slew limit (runs 15 and 17) had not yet passed its own
-route and timing stages, and stays on the branch ``repair-margin``.
+route and timing stages. Its scripts are those of ``9d51951``, and run 17's
+changes to them were not kept.
 
 Leakage record
 --------------

@@ -138,5 +138,5 @@ with 4 threads and without the libraries loaded before the router runs.
 Not run: the recovery, the GDS and the sign-off run on the new repair, so
 the new slew margin has no sign-off figure yet. Run 17
 (`r17_repair_route.rst <r17_repair_route.rst>`__) continued from this
-database; the repair's scripts are on the branch ``repair-margin``, and the
-release keeps run 14's repair.
+database. The repair's scripts are those of ``9d51951``, and release 1.0
+keeps run 14's repair.

@@ -4,9 +4,10 @@ Run 17: the repair's route of the changed nets, in sessions of its own
 Run 15 stopped in the route of the changed nets. This run took its sized
 database (``12_eco_placed.odb`` of run 15, from run 11's ``11_final``) and
 ran the route again in separate sessions, on 4 threads, in a build folder of
-its own, beside run 16. The scripts are on the branch ``repair-margin``
-(``eco_access.tcl``, ``eco_route.tcl``, ``eco_time.tcl`` and
-``route_changed.tcl``); the release keeps run 14's repair.
+its own, beside run 16. Its scripts (``eco_access.tcl``, ``eco_route.tcl``,
+``eco_time.tcl`` and ``route_changed.tcl``) grew from those of ``9d51951``
+and were not kept in the repository, so this record is what remains of
+them. Release 1.0 keeps run 14's repair.
 
 Pin access in a session of its own
 ----------------------------------
@@ -58,8 +59,8 @@ under 288 ps: ``scan_en_buffer_1_855`` read 311.6 ps before the repair and
 Cause of the slew
 -----------------
 
-A probe (``flow/scripts/slew_probe.tcl`` and ``scripts/spef_net_rc.py`` on
-the branch, ``feb2577``) timed the four drivers twice at SS and FF: on the
+A probe (``flow/scripts/slew_probe.tcl`` and ``scripts/spef_net_rc.py``,
+which were not kept either) timed the four drivers twice at SS and FF: on the
 sized database with run 11's parasitics, as the sizing saw it, and on the
 routed repair with its own extraction. The drivers' input and output slews
 moved little, but the far loads of their nets came out 44 to 60 ps worse,
