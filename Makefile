@@ -114,8 +114,15 @@ $(eval $(call inputs,8_cts,flow/scripts/cts.tcl flow/scripts/clock_balance.tcl f
 $(BUILD)/8_cts.odb: $(BUILD)/7_detail_place.odb $(BUILD)/8_cts.inputs
 	$(call stage,cts)
 
-$(eval $(call inputs,9_global_route,flow/scripts/global_route.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
-$(BUILD)/9_global_route.odb: $(BUILD)/8_cts.odb $(BUILD)/9_global_route.inputs
+# The tree is balanced again on its global routes, in a stage of its own,
+# since the resizer refuses global route parasitics once odb edits have
+# changed the netlist in the same session (EST-0104)
+$(eval $(call inputs,9_clock_balance,flow/scripts/clock_route_balance.tcl flow/scripts/clock_balance.tcl flow/scripts/route_layers.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/9_clock_balance.odb: $(BUILD)/8_cts.odb $(BUILD)/9_clock_balance.inputs
+	$(call stage,clock_route_balance)
+
+$(eval $(call inputs,9_global_route,flow/scripts/global_route.tcl flow/scripts/route_layers.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/9_global_route.odb: $(BUILD)/9_clock_balance.odb $(BUILD)/9_global_route.inputs
 	$(call stage,global_route)
 
 $(eval $(call inputs,10_detail_route,flow/scripts/detail_route.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
@@ -177,12 +184,22 @@ timing-place: $(BUILD)/7_detail_place.odb
 
 image: $(BUILD)/7_detail_place.png
 
-# Routed layout picture from the final GDS
-.PHONY: routed-image
+# Routed layout picture from the final DEF, which the GDS rule writes
+.PHONY: routed-image clock-image
 routed-image: $(BUILD)/biu_final_routed.png
 
 $(BUILD)/biu_final_routed.png: $(BUILD)/biu_final.gds flow/scripts/save_routed_image.py
-	BIU_GDS=$< BIU_PNG=$@ klayout -zz -r flow/scripts/save_routed_image.py
+	BIU_DEF=$(BUILD)/biu_final.def BIU_PNG=$@ klayout -zz -r flow/scripts/save_routed_image.py
+
+# Clock tree picture of the final database
+clock-image: $(BUILD)/biu_final_clock.png
+
+$(BUILD)/biu_final_clock.png: $(BUILD)/biu_final.gds flow/scripts/save_clock_image.py
+	BIU_DEF=$(BUILD)/biu_final.def BIU_PNG=$@ klayout -zz -r flow/scripts/save_clock_image.py
+
+$(BUILD)/%_clock.png: $(BUILD)/%.odb flow/scripts/save_clock_image.py
+	echo 'read_db $<; write_def $(BUILD)/$*.def' | openroad -exit -no_init
+	BIU_DEF=$(BUILD)/$*.def BIU_PNG=$@ klayout -zz -r flow/scripts/save_clock_image.py
 
 $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/save_image.py
 	echo 'read_db $<; write_def $(BUILD)/$*.def' | openroad -exit -no_init

@@ -178,12 +178,14 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/biu_func.sdc
 estimate_parasitics -placement
 
-# Balance the gated branches at the slow corner, then legalize the delay
-# buffers
-step "Balancing the gated branches"
-foreach pass {1 2} {
-  balance_gates core_clk ss BUFx4_ASAP7_75t_R {estimate_parasitics -placement}
+# Balance the branches, gated and free, at the slow corner, then legalize
+# the delay buffers
+step "Balancing the branches"
+balance_branches core_clk ss BUFx2_ASAP7_75t_R 10.0 0.95 {
+  detailed_placement
+  estimate_parasitics -placement
 }
+remove_idle_clock_buffers core_clk
 detailed_placement
 estimate_parasitics -placement
 

@@ -31,11 +31,13 @@ global_placement -skip_io -density $density
 step "Placing pins"
 place_biu_pins
 
-# Build the scan enable tree by location, level by level up to one root,
-# with one buffer for each group of at most 16 loads in a bin and bins four
-# times wider at each level. Above the scan flops the wires are long, so the
-# buffers are stronger there. The netlist is edited in odb because the
-# resizer spends hours on a net with twenty thousand loads.
+# Build the scan enable tree by location, level by level up to one root.
+# Each buffer takes at most 16 loads of one bin, and the bins double in
+# width at each level, so a net above the flops spans about two bins. With
+# bins four times wider, a third-level net of release 1.0 ran over a 160 um
+# bin and reached 319 ps of slew at FF after routing. The netlist is edited
+# in odb because the resizer spends hours on a net with twenty thousand
+# loads.
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -49,7 +51,7 @@ proc net_loads {net} {
 proc buffer_by_location {net bin level} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster [expr {$level == 1 ? "BUFx4_ASAP7_75t_R" : "BUFx12f_ASAP7_75t_R"}]]
+  set master [[ord::get_db] findMaster [lindex {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} [expr {min($level, 3) - 1}]]]
   set bins {}
   foreach iterm [net_loads $net] {
     lassign [[$iterm getInst] getLocation] x y
@@ -79,13 +81,48 @@ proc buffer_by_location {net bin level} {
   puts "Buffered [$net getName] by $index buffers on $bin um bins"
 }
 
+proc build_scan_enable_tree {net} {
+  set bin 10
+  for {set level 1} {[llength [net_loads $net]] > 1} {incr level} {
+    buffer_by_location $net $bin $level
+    set bin [expr {2 * $bin}]
+  }
+}
+
+# Return every load below the scan enable tree to its root net, and remove
+# the tree's buffers and nets
+proc remove_scan_enable_tree {net} {
+  set block [ord::get_db_block]
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [net_loads [lindex $nets $index]] {
+      set inst [$iterm getInst]
+      if {[string match scan_en_buffer_* [$inst getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  puts "Removed the scan enable tree of [llength $buffers] buffers over [llength $loads] loads"
+}
+
+# Buffer the scan enable for the placer, which would otherwise time a net
+# of over fourteen thousand loads
 step "Buffering the scan enable"
 set scan_enable [[$block findBTerm scan_en] getNet]
-set bin 10
-for {set level 1} {[llength [net_loads $scan_enable]] > 1} {incr level} {
-  buffer_by_location $scan_enable $bin $level
-  set bin [expr {4 * $bin}]
-}
+build_scan_enable_tree $scan_enable
 
 # Place for timing and routability, or in CI for routability alone, which
 # takes a third of the time
@@ -95,6 +132,13 @@ if {![info exists ::env(BIU_GPL_TIMING_DRIVEN)] || $::env(BIU_GPL_TIMING_DRIVEN)
 }
 step "Placing, driven by [join [lmap flag $driven {string range $flag 1 end-7}] { and }]"
 global_placement {*}$driven -density $density
+
+# Build the scan enable tree again on the placed loads. The placer moves the
+# flops of a leaf group apart, and release 1.0's groups of 16 ended up spread
+# over as much as 172 um.
+step "Buffering the scan enable on the placed loads"
+remove_scan_enable_tree $scan_enable
+build_scan_enable_tree $scan_enable
 estimate_parasitics -placement
 report_wns
 report_tns

@@ -4,14 +4,13 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/clock_slew.tcl
 set ::clock_tree_built 1
-load_stage 8_cts.odb {ss ff tt}
+load_stage 9_clock_balance.odb {ss ff tt}
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep a quarter of every routing layer for the detailed router
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+source [file dirname [info script]]/route_layers.tcl
 
 # Route globally and return the overflow of each layer and in total, from
 # the router's final congestion table, which is kept in a summary file
