@@ -133,13 +133,27 @@ $(eval $(call inputs,11_final,flow/scripts/final.tcl $(TIMING_SCRIPTS) $(STAGE_S
 $(BUILD)/11_final.odb: $(BUILD)/10_detail_route.odb $(BUILD)/11_final.inputs
 	$(call stage,final)
 
-# BIU_ECO_REROUTE=0 keeps the post-route repair from routing again the nets
-# that detailed routing left with violations
+# Post-route repair: Vt swaps, sizing and buffers on the final database.
+# BIU_ECO_REROUTE=0 keeps it from routing again the nets that detailed
+# routing left with violations.
 BIU_ECO_REROUTE ?= 1
 export BIU_ECO_REROUTE
-$(eval $(call inputs,12_eco,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/port_skew.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS) BIU_ECO_REROUTE=$(BIU_ECO_REROUTE)))
-$(BUILD)/12_eco.odb: $(BUILD)/11_final.odb $(BUILD)/12_eco.inputs
+$(eval $(call inputs,12_eco_placed,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/port_skew.tcl flow/scripts/slew_repair.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS) BIU_ECO_REROUTE=$(BIU_ECO_REROUTE)))
+$(BUILD)/12_eco_placed.odb: $(BUILD)/11_final.odb $(BUILD)/12_eco_placed.inputs
 	$(call stage,eco)
+
+# Pin access and the route of the changed nets, each in a session without
+# libraries, then the extracted timing in both modes. A missed slew or load
+# target removes the routed database, so make redoes the stage.
+$(eval $(call inputs,12_eco_access,flow/scripts/eco_access.tcl flow/scripts/route_changed.tcl $(STAGE_SCRIPTS)))
+$(BUILD)/12_eco_access.odb: $(BUILD)/12_eco_placed.odb $(BUILD)/12_eco_access.inputs
+	$(call stage,eco_access)
+
+$(eval $(call inputs,12_eco,flow/scripts/eco_route.tcl flow/scripts/route_changed.tcl flow/scripts/eco_time.tcl flow/scripts/vt_swap.tcl flow/scripts/slew_repair.tcl constraints/biu_shift.sdc constraints/biu_scan.sdc $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/12_eco.odb: $(BUILD)/12_eco_access.odb $(BUILD)/12_eco.inputs
+	$(call stage,eco_route)
+	BIU_ECO_MODE=func $(OPENROAD) flow/scripts/eco_time.tcl 2>&1 | tee $(BUILD)/logs/12_eco_time_func.log || { rm -f $@; exit 1; }
+	BIU_ECO_MODE=shift $(OPENROAD) flow/scripts/eco_time.tcl 2>&1 | tee $(BUILD)/logs/12_eco_time_shift.log || { rm -f $@; exit 1; }
 
 # Leakage recovery: the closed database (12_eco) moves to slower Vt flavors
 # where setup slack allows, with the routing unchanged. The leakage record

@@ -1,19 +1,12 @@
 # BIU post-route repair
-#
-# First without touching the layout: cells swap to a faster Vt flavor where a
-# net breaks the slew limit or a path misses setup, and data path cells swap
-# to a slower one where a path misses hold. A swap keeps the footprint and
-# pins, so no cell moves and no wire changes. Only what the swaps leave goes
-# to the resizer and a new route of the changed nets, which costs a full
-# pass of the detailed router over the die (run 08's trial: over 25 minutes
-# and 38 GB on 4 threads for one iteration).
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/vt_swap.tcl
 source [file dirname [info script]]/port_skew.tcl
+source [file dirname [info script]]/slew_repair.tcl
 set ::clock_tree_built 1
-load_stage 11_final.odb
+load_stage 11_final.odb {ss ff tt}
 
 set block [ord::get_db_block]
 
@@ -44,25 +37,52 @@ proc cell_sizes {} {
   return $sizes
 }
 
-# Return each net's pins with their places. A Vt swap changes neither.
+# Return each net's pins with their places and their cell's size. A Vt
+# swap changes none of them, since the flavors share footprint and pins.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} size
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] $size [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
   return $pins
 }
 
-set slew_limit 320.0
+# Targets at 90% of every slew and load limit (288 ps for the cells' 320).
+# A net that is routed again must stay 30% under its slew target before
+# the route.
+set slew_target 288.0
+set slew_share 0.9
+set cap_share 0.9
+set reroute_margin 0.3
 set sizes_before [cell_sizes]
 set pins_before [net_pins]
 set clock_cells [clock_network_cells {core_clk fab_clk}]
 set swaps {}
+
+# The nets that detailed routing left with violations are routed again.
+# BIU_ECO_REROUTE=0 leaves them as they are.
+set changed {}
+set route_report $build/reports/10_route_drc.rpt
+if {[info exists ::env(BIU_ECO_REROUTE)] && $::env(BIU_ECO_REROUTE) eq "0"} {
+  puts "BIU_ECO_REROUTE=0: nets with route violations are not routed again"
+} elseif {[file exists $route_report]} {
+  set file [open $route_report]
+  foreach {- name} [regexp -all -inline {\mnet:(\S+)} [read $file]] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "the route report names net $name, which is not in the database"
+    }
+    dict set changed $name 1
+  }
+  close $file
+}
+set drc_nets [dict size $changed]
+puts "Nets with route violations: $drc_nets"
 
 # Swap one step in a direction; return the number of cells swapped
 proc swap_cells {names direction clock_cells min_setup} {
@@ -93,14 +113,56 @@ proc swap_cells {names direction clock_cells min_setup} {
   return $count
 }
 
-# The number of slew violations, setup and hold paths below zero
+# Return the database names of the drivers of the nets over target
+proc miss_drivers {} {
+  global slew_target slew_share cap_share changed reroute_margin
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach name [dict keys [electrical_misses $slew_target $slew_share $cap_share $changed $reroute_margin]] {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend drivers [[$driver getInst] getName]
+    }
+  }
+  return $drivers
+}
+
+# The number of nets over target, setup and hold paths below zero
 proc violations {} {
-  global slew_limit
-  set slew [dict size [slew_violation_drivers $slew_limit]]
+  global slew_target slew_share cap_share changed reroute_margin
+  set electrical [dict size [electrical_misses $slew_target $slew_share $cap_share $changed $reroute_margin]]
   set setup [llength [find_timing_paths -path_delay max -slack_max -0.01 -group_path_count 10000 -endpoint_path_count 1]]
   set hold [llength [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 10000 -endpoint_path_count 1]]
-  return [list $slew $setup $hold]
+  return [list $electrical $setup $hold]
 }
+
+# Swap cells to a faster flavor where a net is over target or a path misses
+# setup, and data path cells to a slower one where a path misses hold
+proc swap_rounds {label} {
+  global clock_cells
+  for {set round 1} {$round <= 4} {incr round} {
+    set setup_cells [path_cells [find_timing_paths -path_delay max -slack_max -0.01 \
+      -group_path_count 1000 -endpoint_path_count 1]]
+    set faster [swap_cells [lsort -unique [concat [miss_drivers] $setup_cells]] faster $clock_cells ""]
+    set hold_cells [path_cells [find_timing_paths -path_delay min -slack_max -0.01 \
+      -group_path_count 1000 -endpoint_path_count 1]]
+    set slower [swap_cells $hold_cells slower $clock_cells 30.0]
+    lassign [violations] electrical setup hold
+    puts "$label round $round: $faster faster, $slower slower; left $electrical nets over target, $setup setup and $hold hold endpoints"
+    if {$electrical + $setup + $hold == 0 || $faster + $slower == 0} {
+      break
+    }
+  }
+}
+
+# Record the starting point
+set summary {}
+lassign [violations] electrical setup hold
+lassign [electrical_worst] worst_slew slew_pin worst_load load_pin
+lappend summary [format "Before the repair: %d nets over target, worst slew %.1f ps at %s, worst load %.0f%% of its limit at %s" \
+  $electrical $worst_slew $slew_pin $worst_load $load_pin]
+puts [lindex $summary end]
+puts "Before the repair: $setup setup and $hold hold endpoints below zero"
 
 # Port registers that the tree clocks late. Sign-off holds them within 50 ps
 # of the port registers' mean; the repair aims at 45, since sign-off's own
@@ -114,54 +176,51 @@ set port_swaps [repair_port_skew core_clk [sta::scenes] 45.0]
 report_corner_timing "Timing after the clock buffer swaps"
 
 step "Swapping Vt flavors"
-puts "Before the swaps: [violations] (slew drivers, setup and hold endpoints)"
-for {set round 1} {$round <= 4} {incr round} {
-  set slew_cells [dict keys [slew_violation_drivers $slew_limit]]
-  set setup_cells [path_cells [find_timing_paths -path_delay max -slack_max -0.01 \
-    -group_path_count 1000 -endpoint_path_count 1]]
-  set faster [swap_cells [lsort -unique [concat $slew_cells $setup_cells]] faster $clock_cells ""]
-  set hold_cells [path_cells [find_timing_paths -path_delay min -slack_max -0.01 \
-    -group_path_count 1000 -endpoint_path_count 1]]
-  set slower [swap_cells $hold_cells slower $clock_cells 30.0]
-  lassign [violations] slew setup hold
-  puts "Swap round $round: $faster faster, $slower slower; left $slew slew drivers, $setup setup and $hold hold endpoints"
-  if {$slew + $setup + $hold == 0 || $faster + $slower == 0} {
-    break
-  }
-}
+swap_rounds "Swap"
 report_corner_timing "Timing after the swaps"
-set file [open $build/reports/12_swaps.txt w]
-puts $file [join [concat $port_swaps $swaps] \n]
-close $file
-puts "Cells swapped: [llength $port_swaps] clock buffers, [llength $swaps] others (listed in $build/reports/12_swaps.txt)"
 
-# Repair what the swaps left, keeping the global route of untouched nets
-lassign [violations] slew setup hold
-# BIU_ECO_REROUTE=0 leaves the nets with route violations as they are, when
-# a pass of the router over the die does not fit the time at hand
-set drc_nets {}
-set route_report $build/reports/10_route_drc.rpt
-set reroute_violations [expr {![info exists ::env(BIU_ECO_REROUTE)] || $::env(BIU_ECO_REROUTE) ne "0"}]
-if {!$reroute_violations} {
-  puts "BIU_ECO_REROUTE=0: nets with route violations are not routed again"
-} elseif {[file exists $route_report]} {
-  set file [open $route_report]
-  foreach {- name} [regexp -all -inline {\mnet:(\S+)} [read $file]] {
-    dict set drc_nets $name 1
+# Size what the swaps left. Sized and new cells change their nets' pins,
+# so those nets are routed again and judged with the reroute margin. The
+# nets that insert_buffer makes or splits get a placement estimate, while
+# every other net keeps its extracted wire.
+step "Sizing for the slew and load targets"
+est::set_parasitics_src placement
+set edits [repair_electrical $slew_target $slew_share $cap_share $reroute_margin 10 changed $clock_cells]
+est::set_parasitics_src detailed_routing
+set buffers 0
+foreach edit $edits {
+  if {[regexp {^\S+ \S+ (\S+)$} $edit -> new] && [[ord::get_db] findMaster $new] eq "NULL"} {
+    incr buffers
   }
-  close $file
 }
-set resize [expr {$slew + $setup + $hold > 0}]
-set reroute [expr {$resize || [dict size $drc_nets] > 0}]
-puts "Nets with route violations: [dict size $drc_nets]"
+set sized [expr {[llength $edits] - $buffers}]
+puts "Sized $sized drivers and inserted $buffers buffers"
+report_corner_timing "Timing after the sizing"
+
+if {[llength $edits]} {
+  step "Swapping Vt flavors after the sizing"
+  swap_rounds "Swap after sizing"
+  report_corner_timing "Timing after the second swaps"
+}
+set file [open $build/reports/12_swaps.txt w]
+puts $file [join [concat $port_swaps $swaps $edits] \n]
+close $file
+puts "Cells swapped: [llength $port_swaps] clock buffers, [llength $swaps] others; $sized sized, $buffers buffers (listed in $build/reports/12_swaps.txt)"
+
+# Repair what the swaps and the sizing left
+lassign [violations] electrical setup hold
+puts "Left after the swaps and the sizing: $electrical nets over target, $setup setup and $hold hold endpoints"
+set resize [expr {$electrical + $setup + $hold > 0}]
+set reroute [expr {$resize || [llength $edits] > 0 || $drc_nets > 0}]
 if {$reroute} {
-  step "Repairing"
   remove_fillers
-  global_route -start_incremental
   if {$resize} {
-    repair_design -verbose
+    step "Repairing"
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
     repair_timing -setup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 0 -verbose
+    global_route -end_incremental
   }
 
   # Legalize the new and resized cells only, with the others locked
@@ -182,76 +241,37 @@ if {$reroute} {
   }
   check_placement -verbose
 
-  # Drop the wires of every net whose pins changed or moved, and route them
-  # again. The detailed router keeps the wires of the other nets.
-  set rerouted 0
+  # Add the nets whose pins changed or moved
   dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+        dict set changed $name 1
       }
-      incr rerouted
     }
   }
-  # The nets that the detailed route left with violations are routed again
-  # from their global route too, so that the router starts them afresh
-  foreach name [dict keys $drc_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "the route report names net $name, which is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-  puts "Nets to route again: $rerouted"
-  global_route -end_incremental -congestion_report_file $build/reports/12_congestion.rpt
-  if {$rerouted} {
-    step "Routing the changed nets"
-    set drc_report $build/reports/12_route_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
-    set violations 0
-    if {[file exists $drc_report]} {
-      set file [open $drc_report]
-      set violations [regexp -all -line {^\s*violation type:} [read $file]]
-      close $file
-    }
-    if {$violations || ![design_is_routed -verbose]} {
-      puts "Warning: the repair's route left $violations violations or open nets"
-    }
-  } else {
-    puts "The repair changed no cell, so nothing is routed again"
-  }
-
-  # Fill the rows again
-  set fillers {}
-  foreach flavor {R L SL} {
-    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-  }
-  filler_placement $fillers
-  check_placement -verbose
 } else {
   puts "The swaps left nothing to repair and the route has no violation, so no cell moves and no wire changes"
 }
-save_stage 12_eco.odb
-write_def $build/12_eco.def
-set physical {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/12_eco.v
+report_corner_timing "Timing after the repair, before the route"
+set electrical [dict size [electrical_misses $slew_target $slew_share $cap_share $changed $reroute_margin]]
+lassign [electrical_worst] worst_slew slew_pin worst_load load_pin
+lappend summary [format "Before the route: %d nets over target with the reroute margin, worst slew %.1f ps, worst load %.0f%% of its limit" \
+  $electrical $worst_slew $worst_load]
+lappend summary "Cells swapped: [llength $port_swaps] clock buffers to SLVT, [llength $swaps] Vt swaps"
+lappend summary "Cells sized: $sized, buffers inserted: $buffers, nets with route violations: $drc_nets"
+lappend summary "Nets to route again: [dict size $changed]"
+puts "Nets to route again: [dict size $changed]"
 
-# Time the repaired wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/12_eco.spef
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $build/12_eco.spef
+# Write the nets to route and the placed database. The route runs in
+# sessions of its own, since run 15's repair and route in one session
+# reached 34 GB.
+set file [open $build/reports/12_changed_nets.txt w]
+foreach name [dict keys $changed] {
+  puts $file $name
 }
-report_corner_timing "Timing after the repair, extracted"
+close $file
+set file [open $build/reports/12_eco_summary.txt w]
+puts $file [join $summary \n]
+close $file
+save_stage 12_eco_placed.odb

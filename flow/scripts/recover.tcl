@@ -13,17 +13,18 @@
 # the swapped cells on every path that fell below the floor. The floor is
 # the closed database's own worst slack where that is under the margin, so
 # that no new violation appears. It then puts back each swapped cell that
-# drives a net with a pin over the slew guard, since a slower flavor raises
-# the slew at the far end of a long net too. The cells that the post-route
-# repair swapped (reports/12_swaps.txt) keep the flavor that it gave them:
-# in run 11 the recovery put a scan-enable buffer back to RVT that the repair
-# had swapped to LVT for slew, and sign-off found 325.7 ps against 320. The
-# stage fails if any net is over the guard that was not before. The TT
-# leakage, the Vt mix and the functional timing of the closed and the
-# recovered database go to a report and to the figures of the leakage record.
+# drives a net over the guard, since a slower flavor raises the slew at the
+# far end of a long net too. The cells that the post-route repair swapped
+# (reports/12_swaps.txt) keep the flavor that it gave them: in run 11 the
+# recovery put a scan-enable buffer back to RVT that the repair had swapped
+# to LVT for slew, and sign-off found 325.7 ps against 320. The stage fails
+# if any net is over the guard that was not before. The TT leakage, the Vt
+# mix and the functional timing of the closed and the recovered database go
+# to a report and to the figures of the leakage record.
 #
-# BIU_RECOVER_PROBE=unguarded leaves out the skip and the slew put-back, as
-# run 11's recovery did, to show that the final slew check fails; the stage
+# BIU_RECOVER_PROBE=unguarded leaves out the skip and the put-back, as run
+# 11's recovery did, to show that the final slew check fails, and
+# BIU_RECOVER_PROBE=load checks the loads at half their limit; the stage
 # then writes nothing.
 
 source [file dirname [info script]]/load.tcl
@@ -47,12 +48,22 @@ set slew_share 0.7
 set slew_limit 320.0
 set thresholds {150 100 70 50 35}
 
-# The slew guard keeps 10 ps under the limit. (Run 12: this flow's extraction
-# and sign-off's read the same slew, 319 ps at FF, on the worst net.)
-set slew_guard 310.0
-set guarded [expr {![info exists ::env(BIU_RECOVER_PROBE)] || $::env(BIU_RECOVER_PROBE) ne "unguarded"}]
+# The guard is the post-route repair's target, 90% of every slew and load
+# limit (288 ps for the cells' 320 ps), so that the recovery keeps the
+# repair's margin. Run 12's guard of 310 ps let the halo ring's input
+# buffers go back to RVT at up to 309 ps.
+set slew_guard [expr {0.9 * $slew_limit}]
+set guard_share 0.9
+set check_share $guard_share
+set probe [expr {[info exists ::env(BIU_RECOVER_PROBE)] ? $::env(BIU_RECOVER_PROBE) : ""}]
+set guarded [expr {$probe ne "unguarded"}]
 if {!$guarded} {
-  puts "BIU_RECOVER_PROBE=unguarded: the repair's swaps are not kept and no slew is put back"
+  puts "BIU_RECOVER_PROBE=unguarded: the repair's swaps are not kept and nothing is put back"
+} elseif {$probe eq "load"} {
+  set check_share 0.5
+  puts "BIU_RECOVER_PROBE=load: the final check holds the loads to half their limit"
+} elseif {$probe ne ""} {
+  error "unknown BIU_RECOVER_PROBE $probe"
 }
 
 # The cells that the post-route repair swapped
@@ -154,8 +165,9 @@ puts "Cells that may change flavor: [llength $candidates]"
 set setup_before [worst_corner_slack max]
 set hold_before [worst_corner_slack min]
 set floor [expr {min($setup_before, $setup_margin)}]
-set slew_before [slew_violation_drivers $slew_guard]
-puts "Nets over the slew guard of $slew_guard ps before the recovery: [dict size $slew_before]"
+set guard_before [guard_misses $slew_guard $guard_share $guard_share]
+puts [format "Nets over the guard of %.0f ps and %.0f%% of the load limit before the recovery: %d" \
+  $slew_guard [expr {100 * $guard_share}] [dict size $guard_before]]
 set leakage_before [tt_leakage]
 set leakage_macros [tt_macro_leakage]
 set mix_before [vt_mix]
@@ -186,21 +198,45 @@ foreach threshold $thresholds {
     $inst swapMaster $master
   }
 
-  # Put the cells of every path under the floor back, until none is left
+  # Put back the cells of every path under the floor, then the swapped
+  # drivers of nets over the guard, until neither puts back a cell. A cell
+  # put back for slew loads its driver more, which can take a path under
+  # the floor again.
   set reverted 0
-  while {[dict size $round]} {
-    set paths [find_timing_paths -path_delay max -slack_max [expr {$floor - 0.01}] \
-      -group_path_count 2000 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      break
-    }
-    set back 0
-    foreach path $paths {
-      foreach pin [[$path path] pins] {
-        if {[$pin is_top_level_port]} {
-          continue
+  set slew_back 0
+  while 1 {
+    while {[dict size $round]} {
+      set paths [find_timing_paths -path_delay max -slack_max [expr {$floor - 0.01}] \
+        -group_path_count 2000 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        break
+      }
+      set back 0
+      foreach path $paths {
+        foreach pin [[$path path] pins] {
+          if {[$pin is_top_level_port]} {
+            continue
+          }
+          set cell [db_name [$pin instance]]
+          if {[dict exists $round $cell]} {
+            lassign [dict get $round $cell] inst master
+            $inst swapMaster $master
+            dict unset round $cell
+            incr back
+          }
         }
-        set cell [db_name [$pin instance]]
+      }
+      incr reverted $back
+      if {!$back} {
+        error "[llength $paths] paths are under the floor with no cell of this round on them"
+      }
+    }
+
+    set guard_back 0
+    while {$guarded && [dict size $round]} {
+      set back 0
+      foreach miss [dict values [guard_misses $slew_guard $guard_share $guard_share]] {
+        set cell [lindex $miss 0]
         if {[dict exists $round $cell]} {
           lassign [dict get $round $cell] inst master
           $inst swapMaster $master
@@ -208,27 +244,13 @@ foreach threshold $thresholds {
           incr back
         }
       }
-    }
-    incr reverted $back
-    if {!$back} {
-      error "[llength $paths] paths are under the floor with no cell of this round on them"
-    }
-  }
-
-  # Put back the swapped drivers of nets over the slew guard
-  set slew_back 0
-  while {$guarded && [dict size $round]} {
-    set back 0
-    foreach cell [dict keys [slew_violation_drivers $slew_guard]] {
-      if {[dict exists $round $cell]} {
-        lassign [dict get $round $cell] inst master
-        $inst swapMaster $master
-        dict unset round $cell
-        incr back
+      incr guard_back $back
+      if {!$back} {
+        break
       }
     }
-    incr slew_back $back
-    if {!$back} {
+    incr slew_back $guard_back
+    if {!$guard_back} {
       break
     }
   }
@@ -255,16 +277,16 @@ if {$setup_after < $floor - 0.05} {
 if {$hold_after < min($hold_before, 0.0) - 0.05} {
   error [format "hold slack fell from %.1f to %.1f ps" $hold_before $hold_after]
 }
-set slew_new {}
-dict for {cell slew} [slew_violation_drivers $slew_guard] {
-  if {![dict exists $slew_before $cell]} {
-    lappend slew_new [format "%s (%.1f ps)" $cell $slew]
+set guard_new {}
+dict for {net miss} [guard_misses $slew_guard $guard_share $check_share] {
+  if {![dict exists $guard_before $net]} {
+    lappend guard_new "$net ([lindex $miss 1])"
   }
 }
-if {[llength $slew_new]} {
-  error "the recovery left [llength $slew_new] nets over the slew guard of $slew_guard ps: [join $slew_new {, }]"
+if {[llength $guard_new]} {
+  error "the recovery left [llength $guard_new] nets over the guard: [join [lrange $guard_new 0 19] {, }]"
 }
-puts "No net is over the slew guard that was not before the recovery"
+puts "No net is over the guard that was not before the recovery"
 
 set lines {}
 lappend lines "Leakage recovery of the closed database (12_eco) into the recovered one (13_recover)"

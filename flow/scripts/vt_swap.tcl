@@ -117,25 +117,76 @@ proc output_figures {} {
   return $figures
 }
 
-# The cells that drive a net with any pin over a slew limit (ps)
-proc slew_violation_drivers {limit} {
-  set drivers {}
-  foreach pin [get_pins -of_objects [get_cells *]] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew eq "INF" || $slew <= $limit} {
-      continue
-    }
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    foreach other [get_pins -quiet -of_objects $net] {
-      if {[$other is_driver] && ![$other is_top_level_port]} {
-        dict set drivers [db_name [$other instance]] $slew
-      }
+# Return every pin of a limit check (max_slew or max_capacitance) as a flat
+# list of name, limit and value, each at its worst loaded corner. The table
+# lists every pin with a limit, met or not, in the constraints' units.
+proc limit_table {check} {
+  utl::redirectStringBegin
+  report_check_types -$check -max_count 100000000 -no_line_splits
+  set text [utl::redirectStringEnd]
+  set rows {}
+  foreach {- name limit value} [regexp -all -inline -line \
+      {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)$} $text] {
+    if {$limit > 0.0} {
+      lappend rows $name $limit $value
     }
   }
-  return $drivers
+  if {![llength $rows]} {
+    error "report_check_types -$check listed no pin"
+  }
+  return $rows
+}
+
+# Return the database name of the net on a timing pin or port, or an empty
+# string for an unconnected pin
+proc pin_net_name {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "the limit report names $name, which the timer does not find"
+  }
+  if {[$pin is_top_level_port]} {
+    set net [[sta::sta_to_db_port [$pin port]] getNet]
+  } else {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getName]
+}
+
+# Return the nets with a pin over its slew target or a driver over its load
+# target at any loaded corner, each with its driving cell (empty for a
+# port) and a text. A pin's slew target is slew_share of its limit, at most
+# slew_target ps, and a load may reach load_share of its driver's limit.
+proc guard_misses {slew_target slew_share load_share} {
+  set block [ord::get_db_block]
+  set misses {}
+  foreach check {max_slew max_capacitance} {
+    foreach {name limit value} [limit_table $check] {
+      if {$check eq "max_slew"} {
+        set target [expr {min($slew_share * $limit, $slew_target)}]
+      } else {
+        set target [expr {$load_share * $limit}]
+      }
+      if {$value <= $target} {
+        continue
+      }
+      set net [pin_net_name $name]
+      if {$net eq "" || [dict exists $misses $net]} {
+        continue
+      }
+      set driver [[$block findNet $net] getFirstOutput]
+      set cell [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+      if {$check eq "max_slew"} {
+        set text [format "slew %.1f ps at %s" $value $name]
+      } else {
+        set text [format "load %.1f fF at %s (%.0f%% of its limit)" $value $name [expr {100.0 * $value / $limit}]]
+      }
+      dict set misses $net [list $cell $text]
+    }
+  }
+  return $misses
 }
 
 # The cells on the data part of the paths of find_timing_paths, from the
