@@ -18,4 +18,5 @@ document                                       contents
 `Integration notes <integration.rst>`__        port budgets, clocks, start-up, views, power and
                                                scan hookup for the tile
 `Design review <design_review.rst>`__          findings on the plan and the tests that cover them
+`Release notes <release_notes.rst>`__          what changed between releases, with figures
 =============================================  ===================================================

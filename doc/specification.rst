@@ -556,11 +556,34 @@ Clocking
 --------
 
 The ``core_clk`` tree starts at the north pin and runs a trunk to the centre
-of the core, where it splits into balanced branches for gated and free-running
-flops. A macro clock pin loads like about 56 flop clock pins (25 fF), so each
+of the core, where it splits into branches for gated and free-running flops.
+Each clock gate is placed at the middle of the flops that it clocks, so the
+tree below it is local and sized for its fanout. The tree builder's own
+balance works from its delay model, so the tree is then balanced by measured
+arrival in two steps. After the tree is built, each gated branch and each
+leaf of the free-running flops is brought to a common target at SS by delay
+buffers in front of it, by a stronger or weaker gate or leaf buffer, or by
+taking its clock one level higher in the tree. After a first global route,
+the same is done for every leaf buffer, timed on the routes, because the
+placement estimate of straight M5 wires missed the far south-west of release
+1.0's tree by about 60 ps. A flop that hangs above the other leaves of its
+tree gets a leaf buffer of its own first.
+
+================================  =======================================
+clock tree target                 limit, on the routed recovered database
+================================  =======================================
+skew over every flop and latch    60 ps at SS and at FF
+clock pin of ``core_clk``
+macro clock pins                  within 40 ps of the flops' mean
+clock pin slew at TT              60 ps
+port registers                    within 50 ps of their own mean
+================================  =======================================
+
+A macro clock pin loads like about 56 flop clock pins (25 fF), so each
 macro clock pin gets its own leaf driver, balanced to the flops' insertion
-delay. On a shared leaf a bank's two clock pins would slow that leaf enough to
-break hold on its other flops at FF.
+delay by moving its input up the tree when it is late and by delay buffers
+when it is early. On a shared leaf a bank's two clock pins would slow that
+leaf enough to break hold on its other flops at FF.
 
 The port budgets count from the mean clock arrival at the registers, so the
 port registers are placed near their pins and their clock arrival is kept near

@@ -159,6 +159,34 @@ aiming 10% under the slew limit (runs 15 and 17) had not yet passed its own
 route and timing stages. Its scripts are those of ``9d51951``, and run 17's
 changes to them were not kept.
 
+Release 1.1 work
+----------------
+
+Run 21 (`Run 21: release 1.0's clock tree, measured branch by branch
+<r21_release_1_0_tree.rst>`__) built release 1.0 again from a clone of
+``ba9f085`` to global routing and measured its tree with the new clock
+report. Its skew is 110.0 ps at SS after the tree and 157.0 ps on the
+global route. The free-running flops spread over 104 ps by wire, the far
+south-west being the latest, and the clock gates sat 34 um on average from
+their flops.
+
+Run 22 (`Run 22: clock tree trials on the new placement
+<r22_tree_trials.rst>`__) tried the new placement and the balance by
+measured arrival at the clock tree stage and on the global route. Gates at
+their flops alone took the spread from 110 to 69 ps and the hold buffers
+from 3,026 to 2,363. The balance of every leaf on the global route then
+left 42.7 ps of skew at SS and 28.0 ps at FF on global route parasitics.
+
+Run 23 (`Run 23: release 1.1's flow through routing <r23_routed.rst>`__)
+ran the flow of ``ea110d5`` and ``7a8d217`` in the main build folder from
+the clock tree on. Detailed routing ended with 0 violations in 114 minutes, and the clock
+report on the routed database passed every target: 50.1 ps of skew at SS
+and 34.6 ps at FF, the macro clock pins within 17.0 ps of the flops' mean,
+against 114.5 and 91.1 ps for release 1.0 (run 12). The flow's timing
+after routing is +0.7 ps of setup at SS and +1.8 ps of hold at FF, before
+the post-route repair. The balance still pads the tree with 1,063 delay
+buffers, and the repair, recovery and sign-off of this run have not run.
+
 Leakage record
 --------------
 

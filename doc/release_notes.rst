@@ -1,0 +1,67 @@
+Release notes
+=============
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 keeps the RTL, the testbench, the outline and the limits of
+release 1.0, and rebuilds the clock and scan enable distribution so that
+the block can be handed to the tile without a comment on its clock tree or
+its electrical margins. It is not yet declared: no clean ``make signoff``
+of its flow has run yet, and the figures below name the run that made
+them.
+
+What changed
+~~~~~~~~~~~~
+
+- Each clock gate is placed at the middle of the flops that it clocks
+  before the tree is built, so the tree below it is local. In release 1.0
+  the gates stood 34 um on average from their flops.
+- After the tree is built, every gated branch and every leaf of the
+  free-running flops is brought to a common arrival by delay buffers, a
+  stronger or weaker gate or leaf buffer, or a level up the tree. A new
+  stage (``9_clock_balance``) does the same for every leaf buffer on a
+  first global route, and delays early macro clock pins.
+- The scan enable tree is built again on the placed loads, with bins that
+  double at each level, and the repair after placement aims 20% under the
+  slew and capacitance limits.
+- The global route keeps 55% of M2 and 45% of M3 for the detailed router.
+- ``report_clocks.tcl`` fails ``make signoff`` when ``core_clk`` has more
+  than 60 ps of skew at SS or FF, or a macro clock pin lies more than 40 ps
+  from the flops' mean, and writes a clock record with the TT power of the
+  clock network.
+- The routed picture names the macros and labels the pin edges, and a
+  clock tree picture is made by ``make clock-image``.
+
+Figures
+~~~~~~~
+
+Release 1.0's figures are sign-off's from run 20, or the flow's from run
+21 where the stage is named. Release 1.1's are the flow's from run 23,
+which is not a sign-off run.
+
+===========================================  ======================  ======================
+figure                                       release 1.0             release 1.1 (run 23)
+===========================================  ======================  ======================
+``core_clk`` skew at SS / FF, routed         114.5 / 91.1 ps         50.1 / 34.6 ps, before the repair
+skew at SS / FF, global route                157.0 / 111.1 ps        42.9 / 33.8 ps
+macro clock pins, global route, SS           within +39.5 ps         within -15.2 ps
+mean insertion delay at SS, global route     481.3 ps                506.2 ps
+delay buffers in the tree                    60                      1,063
+clock network power at TT, global route      20.079 mW               19.768 mW
+hold buffers after the clock tree            3,026                   2,758
+setup slack at SS, closed database           +6.4 ps (run 12)        not run (+0.7 ps routed)
+router violations after the first pass       24,113                  20,519
+detailed route, whole stage                  215 min (run 20)        114 min
+worst slew, sign-off                         319 ps at FF            not yet judged
+===========================================  ======================  ======================
+
+Release 1.0's closed database (``12_eco``, before the leakage recovery)
+had +6.4 ps of setup at SS in the flow's timing, and its recovered
+database +5.0 ps in sign-off.
+
+Release 1.0
+-----------
+
+Release 1.0 is ``ba9f085``, signed off by run 20. Its figures are in the
+README of that commit and in the run records.

@@ -1,0 +1,130 @@
+Run 23: release 1.1's flow through routing
+==========================================
+
+Run 23 ran the flow of ``ea110d5`` (placement, clock tree, clock balance
+and global route) and ``7a8d217`` (post-route repair) in the main build
+folder on the pinned 8 threads. Synthesis and the grid are release 1.0's
+(their inputs did not change). The placement stages ran on the placement
+scripts of ``ea110d5``, and every later stage on its own commit's scripts
+through ``make``.
+
+Placement
+---------
+
+The scan enable tree is built first for the placer and then again on the
+placed loads (1,044 leaf buffers of at most 16 loads in 10 um bins, then
+105, 24, 6, 2 and 1 above them in bins twice as wide at each level). The
+172 clock gates moved 34.2 um on average to the middle of their flops, and
+the repair after placement, aiming 20% under the slew and capacitance
+limits, inserted 47 buffers in 27 nets. The design area after placement is
+17,557 um2, against 17,564 um2 for release 1.0.
+
+Clock tree and clock balance
+----------------------------
+
+At the clock tree stage the balance brought the 309 branches (gates, and
+leaves of the free flops) from 419 to 499 ps down to 465 to 503 ps at SS,
+with 310 delay buffers, 14 resized gates or leaves and 21 branches raised
+a level. Hold repair then inserted 2,758 buffers, against 3,026 in release
+1.0. The stage took 19.2 minutes.
+
+``9_clock_balance`` routed globally and found the 1,645 leaves between
+469 and 538 ps at SS on the routes. Eight rounds took them to 483 to
+525 ps about a target of 506 ps, and four early macro clock pins got a
+delay buffer. The stage took 16.2 minutes.
+
+Global route
+------------
+
+The global route has no overflow. With 55% of M2 and 45% of M3 kept back,
+the wire moved up from M2 and M3 (demand in route units):
+
+=====  ===========  ===========
+layer  release 1.0  run 23
+=====  ===========  ===========
+M2     272,345      193,870
+M3     482,601      372,614
+M4     187,253      240,292
+M5     123,022      196,993
+M6     55,643       78,675
+M7     2,304        11,155
+=====  ===========  ===========
+
+The flow's timing after the stage's repair is -9.2 ps of setup at SS (one
+endpoint) and +16.9 and +9.2 ps of hold at SS and FF, against -0.9, +21.5
+and +5.6 ps for release 1.0 at the same point. The design area is
+18,530 um2.
+
+The clock report on ``9_global_route.odb`` (global route parasitics)::
+
+   Target ss core_clk skew: 42.9 ps (g_lane[0].u_bond_lane/entry[15].force_i[10]$_DFF_P_/CLK at 525.0, u_force_drain/buffer_row[31]$_DFF_P_/CLK at 482.2 ps), limit 60.0 ps, PASS
+   Target ss core_clk macro clock pins: farthest -15.2 ps at u_acc_bank1/u_macro/wclk, limit -40.0 to +40.0 ps of the flops' mean, 0 of 13 outside, PASS
+   Target ff core_clk skew: 33.8 ps (u_bank0/written_valid$_SDFF_PP0_/CLK at 291.7, u_force_drain/buffer_row[31]$_DFF_P_/CLK at 257.9 ps), limit 60.0 ps, PASS
+   Target ff core_clk macro clock pins: farthest +8.3 ps at u_pos_copy_c/u_macro/clk, limit -40.0 to +40.0 ps of the flops' mean, 0 of 13 outside, PASS
+
+===========================================  ===============  ===============
+figure at global route                       release 1.0      run 23
+===========================================  ===============  ===============
+``core_clk`` mean insertion delay, SS / FF   481.3 / 259.9    506.2 / 270.8
+skew at SS / TT / FF                         157.0 / 129.0 /  42.9 / 36.3 /
+                                             111.1            33.8
+port registers from their mean, SS / FF      +90.0 at SS      -16.9 / +14.2
+tree buffers                                 2,239            2,267
+delay buffers (``clock_delay_*``)            60               1,063
+clock gates, macro leaf drivers              172, 13          172, 13
+clock network power at TT (Clock group)      20.079 mW        19.768 mW
+===========================================  ===============  ===============
+
+Release 1.0's figures are run 21's. The balance raised the mean insertion
+delay by 25 ps at SS and added 1,063 delay buffers over the 1,645 leaves
+and 172 gates, and the clock network's power still fell by 0.3 mW.
+
+Detailed route
+--------------
+
+Detailed routing ended with 0 violations and 0 antenna violations after
+seven iterations, in 108.8 minutes of routing and 114.3 minutes for the
+stage, with a peak of 33.5 GB. Release 1.0's stage took 215 minutes in run
+20 on a slower machine, so the two times do not compare directly, but each
+iteration left fewer violations:
+
+=========  ===========  ===========  =================
+iteration  release 1.0  run 23       run 23 minutes
+=========  ===========  ===========  =================
+0          24,113       20,519       23.5
+1          3,555        3,140        36.4
+2          2,541        2,116        21.9
+3          110          70           13.2
+4          4            9            2.4
+5          0            9            0.1
+6                       0            11.3
+=========  ===========  ===========  =================
+
+The flow's own extraction of ``10_detail_route`` gives +0.7 ps of setup at
+SS and +10.5 and +1.8 ps of hold at SS and FF, with TNS 0, before the
+post-route repair. ``11_final`` (filler and extraction) has the same
+timing.
+
+The clock report on ``10_detail_route.odb``, extracted from the routed
+wires::
+
+   Target ss core_clk skew: 50.1 ps (g_lane[0].u_bond_lane/entry[15].force_i[50]$_DFF_P_/CLK at 483.6, g_lane[0].u_bond_lane/bond[0].u_mult.u_mult.sum_q[18]$_DFF_P_/CLK at 433.6 ps), limit 60.0 ps, PASS
+   Target ss core_clk macro clock pins: farthest -17.0 ps at u_pos_copy_a/u_macro/clk, limit -40.0 to +40.0 ps of the flops' mean, 0 of 13 outside, PASS
+   Target ff core_clk skew: 34.6 ps (u_bank0/written_valid$_SDFF_PP0_/CLK at 266.3, g_lane[0].u_bond_lane/bond[0].u_mult.u_mult.sum_q[18]$_DFF_P_/CLK at 231.7 ps), limit 60.0 ps, PASS
+   Target ff core_clk macro clock pins: farthest +11.1 ps at u_acc_bank3/u_macro/rclk, limit -40.0 to +40.0 ps of the flops' mean, 0 of 13 outside, PASS
+   Clock check of 10_detail_route.odb passed
+
+The mean insertion delay is 460.3 ps at SS and 246.9 ps at FF, the port
+registers lie within 18.5 ps (SS) and 14.0 ps (FF) of their mean, no clock
+pin is over its slew limit, and the clock network takes 18.970 mW at TT
+(internal 10.329 mW, switching 8.639 mW). The routed layout and its clock
+tree are ``r23_routed.png`` and ``r23_clock.png``.
+
+Not run
+-------
+
+The new post-route repair, the recovery, the GDS, the views and the
+sign-off run had not ended when work stopped, so the clock targets are
+met on the routed database before the repair, not yet on the recovered
+database that they name, and no figure of this run is sign-off's. The
+electrical margins (288 ps and 90% of the load limits) were not judged.

@@ -17,50 +17,75 @@ release run under the release bars (30 checks, record 16 of 16), with the
 views built and read back and every project step passing (`9 passed, 0
 failed`). The run was stopped once after its build and resumed with the
 same command, which redid no stage ([run 20](runs/r20_release_build.rst)).
-Later commits change only tests, run records and documents.
+Run 21 built `ba9f085` again from a clone of its own through global
+routing, with synthesis and the grid taken from a build whose flow inputs
+are the same files.
 
-![routed layout](runs/r14_routed.png)
+**Release 1.1 is in progress and not signed off.** The commits after
+release 1.0 keep its RTL, testbench, outline and limits, and rebuild the
+clock tree and the scan enable distribution: every clock gate stands at
+its flops, the branches and leaves are balanced by measured arrival at the
+clock tree stage and again on a first global route, and the post-route
+repair aims at 288 ps and 90% of every load limit with a route of the
+changed nets only. No `make signoff` of these commits has run yet. The
+[release notes](doc/release_notes.rst) list the changes and the figures
+before and after.
 
-The final layout of runs 14, 16 and 20, whose databases are the same, signal layers M2 to M7 (`make routed-image`).
+![routed layout](runs/r23_routed.png)
+
+Run 23's routed layout (`10_detail_route`, release 1.1 work) with the nine
+macros named, the pin edges by group and the signal wires of M2 to M7
+(`flow/scripts/save_routed_image.py`). Its clock tree is in
+[runs/r23_clock.png](runs/r23_clock.png), and release 1.0's routed layout
+in [runs/r14_routed.png](runs/r14_routed.png).
 
 ## Targets and results
 
-Figures are sign-off's from run 20 (`ba9f085`, release 1.0), whose
-databases are byte for byte those of runs 14 and 16. Figures through the
-SRAM macros rest on their typical-only Liberty and are estimates. The
+The release 1.0 column holds sign-off's figures from run 20 (`ba9f085`).
+The release 1.1 column holds the flow's own figures from run 23 (`ea110d5`,
+the stage named), which are not sign-off's. Figures through
+the SRAM macros rest on their typical-only Liberty and are estimates. The
 [history](runs/history.rst) tells the story of each row.
 
-| target | required | measured |
-|---|---|---|
-| whole sign-off | SIGNOFF PASS from one `make signoff` | run 20: SIGNOFF PASS, 29 checks, and 30 under the release bars |
-| step time, workload | 576 cycles with one lane | 547 cycles |
-| die area at RTL freeze | at most 33,100 um2 | 33,014 um2 |
-| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner |
-| hold at SS and FF | met after extraction | +3.0 ps at FF |
-| fabric clock | 400 MHz, 75 ps uncertainty | met at every corner |
-| scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed |
-| port registers | within 50 ps of their mean | 30.5, 36.9 and 41.7 ps at SS, TT and FF |
-| slew | at most 320 ps | 319 ps at FF (`scan_en_buffer_2_45/A`) |
-| routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass |
-| bench, mutants, coverage | every run; 85% of mutants; 90% of lines and branches | 15 of 15; 29 of 30 and 19 of 20; 99.6% and 98.9% |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells |
-| TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 |
-| hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in run 20 |
+| target | required | release 1.0 | release 1.1 work |
+|---|---|---|---|
+| whole sign-off | SIGNOFF PASS from one `make signoff` | run 20: SIGNOFF PASS, 29 checks, and 30 under the release bars | not run |
+| `core_clk` skew, every flop and latch | at most 60 ps at SS and FF (release 1.1) | 114.5 and 91.1 ps (run 12) | 50.1 and 34.6 ps after detailed routing, before the repair |
+| macro clock pins | within 40 ps of the flops' mean (release 1.1) | -41.9 to +35.6 ps at SS (run 12) | within 17.0 ps (SS) and 11.1 ps (FF) |
+| step time, workload | 576 cycles with one lane | 547 cycles | RTL and bench unchanged |
+| die area at RTL freeze | at most 33,100 um2 | 33,014 um2 | 33,014 um2, outline unchanged |
+| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | +0.7 ps at SS after detailed routing, before the repair |
+| hold at SS and FF | met after extraction | +3.0 ps at FF | +10.5 ps at SS and +1.8 ps at FF, same point |
+| fabric clock | 400 MHz, 75 ps uncertainty | met at every corner | not judged |
+| scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed | floorplan check passed after placement |
+| port registers | within 50 ps of their mean | 30.5, 36.9 and 41.7 ps at SS, TT and FF | within 18.5 ps (SS) and 14.0 ps (FF), `report_clocks.tcl` |
+| slew | at most 320 ps; 288 ps for release 1.1 | 319 ps at FF (`scan_en_buffer_2_45/A`) | not judged |
+| routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | 0 router and 0 antenna violations; DRC and LVS not run |
+| bench, mutants, coverage | every run; 85% of mutants; 90% of lines and branches | 15 of 15; 29 of 30 and 19 of 20; 99.6% and 98.9% | RTL and bench unchanged |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells | not judged |
+| TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 | not judged |
+| hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in run 20 | not built |
 
 ## What is closed and what is open
 
-Closed: every target above, with `signoff/pending` empty and the lock
-check passing. Open:
+Release 1.0 closed every target in its column, with `signoff/pending`
+empty and the lock check passing. For release 1.1 these are open:
 
-- Thin margins: 319 ps of slew against 320 at FF and +3.0 ps of hold at FF.
-  A repair aiming at 288 ps is on the branch `repair-margin`; its route of
-  the changed nets now ends clean, but four scan-enable nets came out over
-  the limit after it, because their new routes are 10 to 32% more
-  resistive than the wires the sizing judged them on
-  ([run 17](runs/r17_repair_route.rst)).
+- No `make signoff` has run on the release 1.1 flow, so none of its
+  figures is sign-off's. Run 23 reached the final stage (`11_final`); its repair, recovery, GDS, views and sign-off had not ended when work stopped, and its clock figures are the flow's extraction of the routed database before the repair, not of the recovered one that the target names.
+- The new post-route repair (288 ps, 90% of every load limit, route of
+  the changed nets only) has run on scratch data only, not on this block's
+  routed database.
+- The tree is still balanced by delay buffers after the tree builder has
+  built it: run 23's global route stage holds 1,063 of them, against 60 in
+  release 1.0, and insertion delay rose from 481 to 506 ps at SS. The tree
+  builder's own tree spreads its leaves from 447 to 549 ps on the global
+  route.
+- Detailed routing still starts from 20,519 violations (24,113 in release
+  1.0). It ended clean in 114 minutes in run 23, and the stages from synthesis
+  to `11_final` added up to about 3 hours, against about 5 hours for the
+  same stages of release 1.0 in run 20, on a slower day of the machine. A clean `make signoff` of release 1.1 has not run.
 - The supply pins are on M9 only; the M8 straps under them are not pins.
-- Clock tree: the worst setup path loses about 86 ps to skew between two
-  gated branches of the lane (114.5 ps of `core_clk` skew at SS).
 - Mutants 4 and 92 survive; the project's proofs show both harmless at
   the outputs the block reads. A second draw (`--seed 2`) leaves 0, 4, 99
   and 100, which the project's own proofs show equivalent.
@@ -82,12 +107,14 @@ with the floorplan check and `signoff run --early`. It ends with a line
 | command | result |
 |---|---|
 | `make synth`, `place`, `cts`, `route` | the flow up to that stage in `build/flow/` |
+| `make routed-image`, `make clock-image` | pictures of the final layout and of its clock tree |
 | `make final` | post-route repair, leakage recovery and its record, GDS |
 | `make views`, `make check-views` | the hand-off views in `build/flow/views/`, and their check |
 | `make signoff` | all of the above, the project's scripts, and `signoff run` |
 
 `make signoff` with the record and the release bars took 5 hours 34
-minutes for the build and 62 minutes for the steps after it (run 20). A stage is
+minutes for the build and 62 minutes for the steps after it (run 20, release
+1.0). A stage is
 redone only when the content of its inputs changes; the flow runs on a
 pinned 8 threads. The documents start at the [index](doc/index.rst), the
 runs at the [run table](runs/README.rst).
