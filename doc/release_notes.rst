@@ -50,10 +50,14 @@ mean insertion delay at SS, global route     481.3 ps                506.2 ps
 delay buffers in the tree                    60                      1,063
 clock network power at TT, global route      20.079 mW               19.768 mW
 hold buffers after the clock tree            3,026                   2,758
-setup slack at SS, closed database           +6.4 ps (run 12)        not run (+0.7 ps routed)
+setup slack at SS, closed database           +6.4 ps (run 12)        +0.7 ps
+setup slack at SS, recovered database        +5.0 ps, sign-off       +1.1 ps
+TT leakage, closed and recovered             1.347 / 1.192 mW        1.348 / 1.187 mW
+Vt mix after recovery, SLVT / RVT            1.8% / 94.4%            1.3% / 95.3%
 router violations after the first pass       24,113                  20,519
 detailed route, whole stage                  215 min (run 20)        114 min
-worst slew, sign-off                         319 ps at FF            not yet judged
+worst slew                                   319 ps at FF, sign-off  281.8 ps after the repair
+worst load, share of its limit               68% (run 15)            63% after the repair
 ===========================================  ======================  ======================
 
 Release 1.0's closed database (``12_eco``, before the leakage recovery)

@@ -32,7 +32,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 20     ba9f085     sign-off         +5        0         +3        0         0        18,491        r20_release_build.rst
 21     ba9f085     global route     -1        -0.001    +6        0         n/a      18,491        r21_release_1_0_tree.rst
 22     ea110d5+    clock balance    -71       -1.113    -9        n/a       n/a      n/a           r22_tree_trials.rst
-23     ea110d5     final            +1        0         +2        0         0        18,530        r23_routed.rst
+23     7a8d217     GDS              +1        0         -2        0         0        18,530        r23_routed.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
@@ -80,10 +80,11 @@ Run 21 built release 1.0 from a clone of ``ba9f085`` up to global routing;
 its figures are the flow's after the global route stage's repair. Run 22's
 row is its trial of the new clock balance on the global route, before that
 stage's repair, on the tree stage of the working tree that ``ea110d5`` then
-took. Run 23 ran the release 1.1 flow of ``ea110d5`` in the main build folder
-to the final stage; its figures are the flow's on the extracted routed
-database before the post-route repair, and its DRC figure is the router's
-count.
+took. Run 23 ran the release 1.1 flow of ``ea110d5`` and, for the post-route
+repair, ``7a8d217`` in the main build folder through ``make final``; its
+figures are the flow's on the recovered database, its hold figure is shift
+mode's at FF (-1.6 ps; +1.8 ps in functional mode), and its DRC figure is
+the router's count.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``); it was

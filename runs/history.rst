@@ -182,10 +182,13 @@ ran the flow of ``ea110d5`` and ``7a8d217`` in the main build folder from
 the clock tree on. Detailed routing ended with 0 violations in 114 minutes, and the clock
 report on the routed database passed every target: 50.1 ps of skew at SS
 and 34.6 ps at FF, the macro clock pins within 17.0 ps of the flops' mean,
-against 114.5 and 91.1 ps for release 1.0 (run 12). The flow's timing
-after routing is +0.7 ps of setup at SS and +1.8 ps of hold at FF, before
-the post-route repair. The balance still pads the tree with 1,063 delay
-buffers, and the repair, recovery and sign-off of this run have not run.
+against 114.5 and 91.1 ps for release 1.0 (run 12). The new post-route
+repair took 7 nets over 288 ps to none, with a route of 5 changed nets
+that ended clean, and the recovery left +1.1 ps of setup at SS, 1.3% SLVT
+and 1.187 mW of TT leakage. Shift-mode hold is missed by 1.6 ps at FF on
+the recovered database (6.6 ps on the closed one) in the leakage record,
+and stands in ``signoff/pending``. The balance still pads the tree with
+1,063 delay buffers, and the views and sign-off of this run have not run.
 
 Leakage record
 --------------

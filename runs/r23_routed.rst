@@ -120,11 +120,62 @@ pin is over its slew limit, and the clock network takes 18.970 mW at TT
 (internal 10.329 mW, switching 8.639 mW). The routed layout and its clock
 tree are ``r23_routed.png`` and ``r23_clock.png``.
 
+Post-route repair
+-----------------
+
+The repair of ``7a8d217`` then ran on ``11_final`` through ``make``, its
+first run on this block's routed database. From the stage's summary::
+
+   Before the repair: 7 nets over target, worst slew 326.7 ps at u_config/place7611/A, worst load 63% of its limit at g_lane[0].u_bond_lane/_53395_/Y
+   Before the route: 0 nets over target with the reroute margin, worst slew 282.4 ps, worst load 63% of its limit
+   Cells swapped: 0 clock buffers to SLVT, 6 Vt swaps
+   Cells sized: 1, buffers inserted: 2, nets with route violations: 0
+   Nets routed: 5, router violations: 0
+   After the route, func mode: 0 nets over target, worst slew 281.8 ps at u_halo_ring/stage1[180]$_DFF_P_/D, worst load 63% of its limit at g_lane[0].u_bond_lane/_53395_/Y
+   After the route, shift mode: 0 nets over target, worst slew 281.8 ps at u_halo_ring/stage1[180]$_DFF_P_/D, worst load 63% of its limit at g_lane[0].u_bond_lane/_53395_/Y
+
+Pin access took 4.4 minutes (1.2 GB) and the route of the five changed
+nets 1.2 minutes (5.8 GB peak), from 14 violations to 0, with every other
+net held. The extracted timing after the repair is unchanged: +0.7 ps of
+setup at SS and +1.8 ps of hold at FF. The repair touched no clock cell,
+and the clock report on the closed database ``12_eco.odb`` gives the same
+figures as on ``10_detail_route.odb`` and passes (50.1 and 34.6 ps of
+skew). The worst slew of 326.7 ps before
+the repair was over the 320 ps limit itself, on a net of the global route
+stage's repair in the configuration unit.
+
+Leakage recovery
+----------------
+
+The recovery then ran on ``12_eco`` with its new guard of 90% of every
+slew and load limit::
+
+   TT leakage closed 1.348 mW, recovered 1.187 mW (11.9% less)
+   Worst setup slack closed 0.7 ps, recovered 1.1 ps
+   Worst hold slack closed 1.8 ps, recovered 1.8 ps
+   Vt mix closed:    SLVT 18517 (18.9%), LVT 5838 (6.0%), RVT 73386 (75.1%)
+   Vt mix recovered: SLVT 1259 (1.3%), LVT 3325 (3.4%), RVT 93157 (95.3%)
+
+These are the flow's figures at SS and FF in functional mode. Release
+1.0's recovery (run 12) gave 1.347 and 1.192 mW, +6.4 and +5.0 ps of
+setup and 1.8% SLVT. The leakage record then timed shift mode too, and
+found its hold missed on both databases (``reports/13_leakage_record.rst``)::
+
+   shift hold at SS (ps)                        -7.1              +5.2
+   shift hold at FF (ps)                        -6.6              -1.6
+
+The record's own check passed, since no result became a violation that
+was not one before. No stage after the clock balance repairs hold in shift
+mode: the tree stage and the global route stage repair it with the scan
+enable free, but the leaves are balanced again after the tree stage's
+scan reorder, and the post-route repair sizes in functional mode only. The
+miss stands in ``signoff/pending`` with its figure. The GDS
+(``biu_final.gds``) was written.
+
 Not run
 -------
 
-The new post-route repair, the recovery, the GDS, the views and the
-sign-off run had not ended when work stopped, so the clock targets are
-met on the routed database before the repair, not yet on the recovered
-database that they name, and no figure of this run is sign-off's. The
-electrical margins (288 ps and 90% of the load limits) were not judged.
+The views, their check, the project's scan flush and four-state scripts
+and the sign-off run did not run before work stopped, so no figure of this
+run is sign-off's, and the shift-mode hold miss has not been judged by
+sign-off.

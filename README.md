@@ -43,27 +43,27 @@ in [runs/r14_routed.png](runs/r14_routed.png).
 
 The release 1.0 column holds sign-off's figures from run 20 (`ba9f085`).
 The release 1.1 column holds the flow's own figures from run 23 (`ea110d5`,
-the stage named), which are not sign-off's. Figures through
+and `7a8d217` for the repair), which are not sign-off's. Figures through
 the SRAM macros rest on their typical-only Liberty and are estimates. The
 [history](runs/history.rst) tells the story of each row.
 
 | target | required | release 1.0 | release 1.1 work |
 |---|---|---|---|
 | whole sign-off | SIGNOFF PASS from one `make signoff` | run 20: SIGNOFF PASS, 29 checks, and 30 under the release bars | not run |
-| `core_clk` skew, every flop and latch | at most 60 ps at SS and FF (release 1.1) | 114.5 and 91.1 ps (run 12) | 50.1 and 34.6 ps after detailed routing, before the repair |
+| `core_clk` skew, every flop and latch | at most 60 ps at SS and FF (release 1.1) | 114.5 and 91.1 ps (run 12) | 50.1 and 34.6 ps on the routed, recovered `biu_final`, `report_clocks.tcl` passed |
 | macro clock pins | within 40 ps of the flops' mean (release 1.1) | -41.9 to +35.6 ps at SS (run 12) | within 17.0 ps (SS) and 11.1 ps (FF) |
 | step time, workload | 576 cycles with one lane | 547 cycles | RTL and bench unchanged |
 | die area at RTL freeze | at most 33,100 um2 | 33,014 um2 | 33,014 um2, outline unchanged |
-| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | +0.7 ps at SS after detailed routing, before the repair |
-| hold at SS and FF | met after extraction | +3.0 ps at FF | +10.5 ps at SS and +1.8 ps at FF, same point |
+| core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | +0.7 ps closed and +1.1 ps recovered, at SS |
+| hold at SS and FF | met after extraction | +3.0 ps at FF | +1.8 ps at FF, closed and recovered |
 | fabric clock | 400 MHz, 75 ps uncertainty | met at every corner | not judged |
 | scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed | floorplan check passed after placement |
 | port registers | within 50 ps of their mean | 30.5, 36.9 and 41.7 ps at SS, TT and FF | within 18.5 ps (SS) and 14.0 ps (FF), `report_clocks.tcl` |
-| slew | at most 320 ps; 288 ps for release 1.1 | 319 ps at FF (`scan_en_buffer_2_45/A`) | not judged |
+| slew and load | at most 320 ps; 288 ps and 90% for release 1.1 | 319 ps at FF (`scan_en_buffer_2_45/A`) | 281.8 ps and 63% after the repair, both modes, SS to FF |
 | routing, DRC, LVS | no violation | 0 router violations, DRC and LVS pass | 0 router and 0 antenna violations; DRC and LVS not run |
 | bench, mutants, coverage | every run; 85% of mutants; 90% of lines and branches | 15 of 15; 29 of 30 and 19 of 20; 99.6% and 98.9% | RTL and bench unchanged |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells | not judged |
-| TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 | not judged |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 1.8%, RVT 94.4% of 96,774 cells | SLVT 1.3%, RVT 95.3% of 97,741 cells |
+| TT leakage | recorded, closed and recovered | 1.347 and 1.192 mW, of which macros 1.160 | 1.348 and 1.187 mW |
 | hand-off views | built and read back | 11 views built and 9 of 9 check steps passed in run 20 | not built |
 
 ## What is closed and what is open
@@ -71,11 +71,18 @@ the SRAM macros rest on their typical-only Liberty and are estimates. The
 Release 1.0 closed every target in its column, with `signoff/pending`
 empty and the lock check passing. For release 1.1 these are open:
 
+- Shift-mode hold: the flow's leakage record of run 23 gives -1.6 ps at FF
+  on the recovered database (-6.6 ps closed). No stage after the clock
+  balance repairs hold in shift mode. It stands in `signoff/pending`.
 - No `make signoff` has run on the release 1.1 flow, so none of its
-  figures is sign-off's. Run 23 reached the final stage (`11_final`); its repair, recovery, GDS, views and sign-off had not ended when work stopped, and its clock figures are the flow's extraction of the routed database before the repair, not of the recovered one that the target names.
+  figures is sign-off's. Run 23 reached the GDS through
+  `make final`; its views, the project's scan and four-state scripts and
+  the sign-off run did not run.
 - The new post-route repair (288 ps, 90% of every load limit, route of
-  the changed nets only) has run on scratch data only, not on this block's
-  routed database.
+  the changed nets only) has run once, in run 23: 7 nets over the target
+  before it, 0 after, with 6 Vt swaps, 1 sized driver and 2 buffers, and
+  a route of the 5 changed nets that ended with 0 violations. Sign-off has
+  not judged its result.
 - The tree is still balanced by delay buffers after the tree builder has
   built it: run 23's global route stage holds 1,063 of them, against 60 in
   release 1.0, and insertion delay rose from 481 to 506 ps at SS. The tree
