@@ -38,12 +38,13 @@ Figures
 
 Release 1.0's figures are sign-off's from run 20, or the flow's from run
 21 where the stage is named. Release 1.1's are the flow's from run 23,
-which is not a sign-off run.
+which is not a sign-off run. Shift-mode hold is missed in run 23 by 1.6 ps
+at FF on the recovered database.
 
 ===========================================  ======================  ======================
 figure                                       release 1.0             release 1.1 (run 23)
 ===========================================  ======================  ======================
-``core_clk`` skew at SS / FF, routed         114.5 / 91.1 ps         50.1 / 34.6 ps, before the repair
+``core_clk`` skew at SS / FF, recovered      114.5 / 91.1 ps         50.1 / 34.6 ps
 skew at SS / FF, global route                157.0 / 111.1 ps        42.9 / 33.8 ps
 macro clock pins, global route, SS           within +39.5 ps         within -15.2 ps
 mean insertion delay at SS, global route     481.3 ps                506.2 ps

@@ -172,6 +172,12 @@ scan reorder, and the post-route repair sizes in functional mode only. The
 miss stands in ``signoff/pending`` with its figure. The GDS
 (``biu_final.gds``) was written.
 
+``report_clocks.tcl`` on the recovered ``biu_final.odb`` gives the same
+figures as on the routed database and passes every target (50.1 ps of
+skew at SS, 34.6 ps at FF, macro pins within 17.0 ps), and
+``report_cells.tcl`` passes the Vt mix (SLVT 1.3%, RVT 95.3% of 97,741
+cells).
+
 Not run
 -------
 
