@@ -122,8 +122,10 @@ clock         edge    func          shift
                                     ``core_clk``
 ============  ======  ============  =========================================
 
-In func mode the two clocks are asynchronous, and you may derive them from
-unrelated sources. The block is timed with 30 ps of setup and 8 ps of hold
+The block supports the frequencies in the table only, because its wait
+states, minimum reset lengths and crossing are derived for them. In func mode
+the two clocks are asynchronous, and you may derive them from unrelated
+sources. The block is timed with 30 ps of setup and 8 ps of hold
 uncertainty on ``core_clk`` and 75 ps and 8 ps on ``fab_clk``, so the jitter
 of your clocks must fit in those figures. Only the configuration crossing and
 the two reset synchronizers pass between the domains. In shift mode both
@@ -158,6 +160,10 @@ either order. A start-up runs as follows:
 Either reset can also be applied alone at any time. A core reset abandons the
 step in progress and leaves the fabric side serving ``STATUS``. A fabric reset
 leaves a running step untouched. The specification lists what each does.
+
+Reset or flush the pair source and the force consumer together with
+``core_rst_n``. After a core reset the block takes the next beats into the
+next step, and a drain in progress ends without ``force_last``.
 
 Halo ring
 ---------
@@ -386,6 +392,10 @@ block also drives the test enable of every clock gate from ``scan_en``, so you
 connect nothing else for the gates. Hold ``scan_en`` low in func mode. The
 fabric flops form one segment of one chain, with a lockup latch at each end.
 The chain lengths come from the scan stage of the routed run.
+
+In a capture cycle, pulse one clock domain at a time, or mask the core-side
+capture flops of the configuration crossing, because the paths between the
+domains are not timed.
 
 What the views rest on
 ----------------------

@@ -3,9 +3,10 @@ BIU interface
 
 ``biu`` has two clock domains. Everything except the AHB-Lite slave runs on
 ``core_clk`` at 1.0 GHz. The slave runs on ``fab_clk`` at 400 MHz, which is
-asynchronous to ``core_clk``. This page gives what you see at every port and
-register, and the outcome wherever two requests can meet on one address or
-resource.
+asynchronous to ``core_clk``. In func mode the block supports these
+frequencies only, and in shift mode both clocks run at 100 MHz. This page
+gives what you see at every port and register, and the outcome wherever two
+requests can meet on one address or resource.
 
 Ports
 -----
@@ -76,7 +77,10 @@ A step has three phases.
    ``pair_last`` beat has been taken and every update has been added.
 3. Drain. The block sends 256 force records in index order, ``force_last``
    on index 255, and clears each accumulator entry as it is read. The next
-   load may overlap the drain.
+   load may overlap the drain. Once ``force_valid`` is high, it stays high
+   and ``force_index``, ``force_data`` and ``force_last`` hold until the
+   record is taken. While ``force_ready`` is high, a record leaves in every
+   cycle from the first to ``force_last``, also after a stall.
 
 A particle's force is the sum of every bonded and pair update to it in the
 step, modulo ``2^21`` in each component, so the result does not depend on the
@@ -89,7 +93,7 @@ particle keeps that particle's position from the previous load.
 
 The step time runs from the first cycle of compute to the first cycle with
 ``force_valid`` high. For the workload in the specification it is at most
-448 cycles.
+576 cycles with one bonded lane, as built, and 448 with two.
 
 Registers
 ---------
@@ -110,38 +114,48 @@ address        name            access  contents
 ``0x0008``     ``WORD_COUNT``  R/W     bits 8:0, words walked per step (0 to 256)
 ``0x0100+4t``  ``BOND[t]``     R/W     bits 15:0 ``k``, bits 27:16 ``r0``, t = 0 to 15
 ``0x0200+4t``  ``ANGLE[t]``    R/W     bits 15:0 ``kt``, t = 0 to 15
-``0x1000+8n``  ``TOPO[n]``     R/W     topology word n, low half
+``0x1000+8n``  ``TOPO[n]``     R/W     topology word n, low half, n = 0 to 255
 ``0x1004+8n``  ``TOPO[n]``     R/W     topology word n, high half
-``0x2000+8n``  ``EXCL[n]``     R/W     exclusion entry n, low half
+``0x2000+8n``  ``EXCL[n]``     R/W     exclusion entry n, low half, n = 0 to 255
 ``0x2004+8n``  ``EXCL[n]``     R/W     exclusion entry n, high half
 =============  ==============  ======  ==============================================
 
-Unused bits read as zero and are ignored on writes. A write to ``ID`` ends
-with ERROR. ``WORD_COUNT``, ``BOND`` and ``ANGLE`` reset to zero with the core
-domain. Table contents are not reset.
+Unused bits of ``STATUS``, ``WORD_COUNT``, ``BOND`` and ``ANGLE`` read as
+zero and are ignored on writes. The reserved bits of a table entry are stored
+and read back as written, and the block ignores them. An address between or
+beyond the table entries is unmapped and leaves the staging register as it
+is. A write to ``ID`` ends with ERROR. ``WORD_COUNT``, ``BOND`` and
+``ANGLE`` reset to zero with the core domain. Table contents are not reset.
 
 Accesses to core state (every register but ``ID``) go through the
 clock-domain crossing and take wait states. At 400 MHz and 1 GHz you see the
 following, where the larger figures occur when a synchronizer resolves late:
 
-==================================================  ===========
-access                                              wait states
-==================================================  ===========
-IDLE or BUSY, ``ID`` read, ``STATUS`` read during   0
-a core reset
-ERROR decided by the slave (size, alignment,        1
-address, ``ID`` write, core reset)
-register access or table write, OKAY                5 or 6
-table read, OKAY                                    5 to 7
-access to core state ending with ERROR otherwise    6 or 7
-==================================================  ===========
++----------------------------------------------------+-------------+
+| access                                             | wait states |
++====================================================+=============+
+| IDLE or BUSY, ``ID`` read, ``STATUS`` read during  | 0           |
+| a core reset                                       |             |
++----------------------------------------------------+-------------+
+| ERROR decided by the slave (address, ``ID``        | 1           |
+| write, core reset, size or alignment of any        |             |
+| access but a table write)                          |             |
++----------------------------------------------------+-------------+
+| register access or table write, OKAY               | 5 or 6      |
++----------------------------------------------------+-------------+
+| table read, OKAY                                   | 5 to 7      |
++----------------------------------------------------+-------------+
+| table write of the wrong size or alignment, or     | 6 or 7      |
+| access to core state ending with ERROR otherwise   |             |
++----------------------------------------------------+-------------+
 
 ``STATUS`` bits:
 
 =====  ===============  ======  ===================================================
 bit    name             access  meaning
 =====  ===============  ======  ===================================================
-0      ``OVERFLOW``     R/W1C   a used bonded difference did not fit 12 bits
+0      ``OVERFLOW``     R/W1C   a used bonded difference component was outside
+                                -2047 to 2047 and was saturated
 1      ``ZERO_VECTOR``  R/W1C   a used bonded vector had zero length
 4      ``COMPUTING``    R       a step computes
 5      ``DRAINING``     R       force records are being sent
@@ -187,12 +201,15 @@ Rules for core state:
 Resets
 ------
 
-``core_rst_n`` passes a two-flop synchronizer. By the fourth rising edge of
-``core_clk`` after its falling edge the core domain is in reset: ``pos_ready``,
-``pair_ready`` and ``force_valid`` are low, and a step in progress is
-abandoned. A transfer taken in those cycles is discarded with the step.
-After ``core_rst_n`` rises the block clears the four accumulator banks
-(64 cycles) and then raises ``pos_ready``.
+``core_rst_n`` passes a two-flop synchronizer. ``pos_ready``, ``pair_ready``
+and ``force_valid`` fall on the third rising edge of ``core_clk`` after
+``core_rst_n`` falls, or on the fourth when the first stage resolves late,
+and a step in progress is abandoned. A transfer up to and including that
+edge belongs to the abandoned step. A position taken after ``core_rst_n``
+falls may or may not be written to the position copies. After ``core_rst_n``
+rises the block clears the four accumulator banks and raises ``pos_ready``
+on the 67th rising edge of ``core_clk``, so the first position can be taken
+on the 68th. Both are one edge later when the synchronizer resolves late.
 
 ``ahb_hresetn`` is the fabric domain's synchronous reset. From the first
 ``fab_clk`` edge at which it is low, ``ahb_hreadyout`` is high and

@@ -69,8 +69,9 @@ time runs from the first cycle of compute to the first cycle with
 
 You configure the block over AHB-Lite before the first step: the type
 constants, ``WORD_COUNT``, the topology table and the exclusion lists. An
-access to core state while a step computes ends with ERROR and changes
-nothing, so a step always runs with one configuration. The exclusion lists
+access to ``WORD_COUNT``, the type constants or the tables while a step is
+pending or computes ends with ERROR and changes nothing, so a step always
+runs with one configuration. The exclusion lists
 must be symmetric, because each pair is sent once and is checked only against
 the list of its first particle. If particle p lists q, q must list p.
 
@@ -207,9 +208,10 @@ reset             ``core_clk`` cycles  ``fab_clk`` cycles
 
 In its own domain ``ahb_hresetn`` acts on the next ``fab_clk`` edge, and
 ``core_rst_n`` acts once it has passed its synchronizer and the clock gates'
-latches, within the three ``core_clk`` cycles that the interface description
-states. In the other domain a reset passes a synchronizer of up to three cycles and clears that half of the
-crossing on the next edge, four cycles in all. The figures in the table keep a
+latches, on the third ``core_clk`` edge after it falls or on the fourth when
+the synchronizer resolves late (interface description, Resets). In the other
+domain a reset passes a synchronizer of up to three cycles and clears that
+half of the crossing on the next edge, four cycles in all. The figures in the table keep a
 margin over these counts. At the nominal frequencies the core figure binds for
 both resets, so you hold each one at least 16 ns.
 
@@ -223,7 +225,9 @@ step in progress               abandoned                                     run
 ``WORD_COUNT``, ``BOND``,      reset to zero                                 kept
 ``ANGLE``, status flags
 topology table, exclusion      kept                                          kept
-lists, position copies
+lists
+position copies                kept as last written, including positions     kept
+                               of an abandoned load
 accumulators                   cleared after release (64 cycles)             kept
 ``pos_``, ``pair_``,           ``pos_ready``, ``pair_ready`` and             unaffected
 ``force_`` ports               ``force_valid`` low, ``pos_ready`` rises
@@ -390,12 +394,13 @@ and every bank receives the same number of updates over any four words or four
 beats. The testbench's workload run prints ``FIGURE step_cycles N`` with the
 longest step that it saw.
 
-A topology that puts every bonded update in one bank makes that bank take 768
-bonded updates and its 192 pair updates of the workload, so the step takes
-about 960 cycles plus the fill. If the pair stream also lands in that bank,
-the step takes about 1,536 cycles. Nothing is lost in either case, because a
-full queue stalls the bonded path or holds ``pair_ready`` low, and the results
-stay exact. Only the time grows.
+A topology of words that share no particle with the word before, with every
+particle in one bank, makes that bank take 768 bonded updates and its 192
+pair updates of the workload, so the step takes about 960 cycles plus the
+fill. If the pair stream also lands in that bank, the step takes about 1,536
+cycles. Nothing is lost in either case, because a full queue stalls the
+bonded path or holds ``pair_ready`` low, and the results stay exact. Only
+the time grows.
 
 The cycle-level model ``model/biu_cycle.py`` sizes the crossbar queues. Its
 step times for these cases, with the margin left against the limit, are
@@ -424,7 +429,7 @@ listed in the table below.
      - 448
      - 334
      - 114
-   * - bonded updates in one bank, workload pairs
+   * - a chain with every particle in bank 0, workload pairs
      - 2
      - none
      - 473
