@@ -138,15 +138,22 @@ $(BUILD)/11_final.odb: $(BUILD)/10_detail_route.odb $(BUILD)/11_final.inputs
 # routing left with violations.
 BIU_ECO_REROUTE ?= 1
 export BIU_ECO_REROUTE
-$(eval $(call inputs,12_eco_placed,flow/scripts/eco.tcl flow/scripts/vt_swap.tcl flow/scripts/port_skew.tcl flow/scripts/slew_repair.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS) BIU_ECO_REROUTE=$(BIU_ECO_REROUTE)))
+$(eval $(call inputs,12_eco_placed,flow/scripts/eco.tcl flow/scripts/eco_edit.tcl flow/scripts/vt_swap.tcl flow/scripts/port_skew.tcl flow/scripts/slew_repair.tcl $(TIMING_SCRIPTS) $(STAGE_SCRIPTS) BIU_ECO_REROUTE=$(BIU_ECO_REROUTE)))
 $(BUILD)/12_eco_placed.odb: $(BUILD)/11_final.odb $(BUILD)/12_eco_placed.inputs
 	$(call stage,eco)
 
+# Hold repair in shift mode, in a session with the shift constraints, since
+# every earlier repair reads biu_func.sdc and leaves the scan path untimed
+$(eval $(call inputs,12_eco_shift,flow/scripts/eco_shift.tcl flow/scripts/eco_edit.tcl constraints/biu_shift.sdc constraints/biu_scan.sdc $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
+$(BUILD)/12_eco_shift.odb: $(BUILD)/12_eco_placed.odb $(BUILD)/12_eco_shift.inputs
+	$(call stage,eco_shift)
+
 # Pin access and the route of the changed nets, each in a session without
 # libraries, then the extracted timing in both modes. A missed slew or load
-# target removes the routed database, so make redoes the stage.
+# target, or a shift-mode hold miss, removes the routed database, so make
+# redoes the stage.
 $(eval $(call inputs,12_eco_access,flow/scripts/eco_access.tcl flow/scripts/route_changed.tcl $(STAGE_SCRIPTS)))
-$(BUILD)/12_eco_access.odb: $(BUILD)/12_eco_placed.odb $(BUILD)/12_eco_access.inputs
+$(BUILD)/12_eco_access.odb: $(BUILD)/12_eco_shift.odb $(BUILD)/12_eco_access.inputs
 	$(call stage,eco_access)
 
 $(eval $(call inputs,12_eco,flow/scripts/eco_route.tcl flow/scripts/route_changed.tcl flow/scripts/eco_time.tcl flow/scripts/vt_swap.tcl flow/scripts/slew_repair.tcl constraints/biu_shift.sdc constraints/biu_scan.sdc $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))

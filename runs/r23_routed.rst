@@ -164,13 +164,16 @@ found its hold missed on both databases (``reports/13_leakage_record.rst``)::
    shift hold at SS (ps)                        -7.1              +5.2
    shift hold at FF (ps)                        -6.6              -1.6
 
-The record's own check passed, since no result became a violation that
-was not one before. No stage after the clock balance repairs hold in shift
-mode: the tree stage and the global route stage repair it with the scan
-enable free, but the leaves are balanced again after the tree stage's
-scan reorder, and the post-route repair sizes in functional mode only. The
-miss stands in ``signoff/pending`` with its figure. The GDS
-(``biu_final.gds``) was written.
+The record's own check passed, since it failed only on a result that the
+recovery made worse. No stage of this flow repairs hold in shift mode.
+Every stage opens its database with ``biu_func.sdc``, which holds
+``scan_en`` at 0 by case analysis, so the scan input of every scan flop,
+the lockup latches and ``scan_out`` are untimed in each hold repair (the
+tree stage, the global route stage and the post-route repair). The shift
+constraints were read only to measure, in the post-route timing and in
+this record. Release 1.0 met shift-mode hold without a repair aimed at it.
+The miss stood in ``signoff/pending`` with its figure, and the GDS
+(``biu_final.gds``) was written. Run 24 gives the repair.
 
 ``report_clocks.tcl`` on the recovered ``biu_final.odb`` gives the same
 figures as on the routed database and passes every target (50.1 ps of

@@ -5,6 +5,7 @@ source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/vt_swap.tcl
 source [file dirname [info script]]/port_skew.tcl
 source [file dirname [info script]]/slew_repair.tcl
+source [file dirname [info script]]/eco_edit.tcl
 set ::clock_tree_built 1
 load_stage 11_final.odb {ss ff tt}
 
@@ -26,32 +27,6 @@ if {[info exists ::env(BIU_SPEF_DIR)]} {
   }
 }
 report_corner_timing "Timing before the repair"
-
-# Return each cell's footprint
-proc cell_sizes {} {
-  set sizes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    dict set sizes [$inst getName] [list [$master getWidth] [$master getHeight]]
-  }
-  return $sizes
-}
-
-# Return each net's pins with their places and their cell's size. A Vt
-# swap changes none of them, since the flavors share footprint and pins.
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    set terms {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} size
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] $size [$inst getLocation] [$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return $pins
-}
 
 # Targets at 90% of every slew and load limit (288 ps for the cells' 320).
 # A net that is routed again must stay 30% under its slew target before
@@ -223,32 +198,12 @@ if {$reroute} {
     global_route -end_incremental
   }
 
-  # Legalize the new and resized cells only, with the others locked
+  # Legalize the new and resized cells and add the nets whose pins changed
+  # or moved
   step "Legalizing the changed cells"
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $sizes_before $name] \
-        && [dict get $sizes_before $name] eq [list [$master getWidth] [$master getHeight]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Add the nets whose pins changed or moved
-  dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      set net [$block findNet $name]
-      if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
-        dict set changed $name 1
-      }
-    }
+  legalize_changed_cells $sizes_before
+  foreach name [changed_nets $pins_before] {
+    dict set changed $name 1
   }
 } else {
   puts "The swaps left nothing to repair and the route has no violation, so no cell moves and no wire changes"
@@ -262,6 +217,15 @@ lappend summary "Cells swapped: [llength $port_swaps] clock buffers to SLVT, [ll
 lappend summary "Cells sized: $sized, buffers inserted: $buffers, nets with route violations: $drc_nets"
 lappend summary "Nets to route again: [dict size $changed]"
 puts "Nets to route again: [dict size $changed]"
+
+# Write the functional setup slack of every timed endpoint, worst over the
+# corners, for the shift-mode hold repair, which cannot time func mode
+step "Writing the functional setup slack of every endpoint"
+set file [open $build/reports/12_func_setup.txt w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  puts $file [format "%s %.1f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+}
+close $file
 
 # Write the nets to route and the placed database. The route runs in
 # sessions of its own, since run 15's repair and route in one session

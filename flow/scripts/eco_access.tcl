@@ -5,9 +5,10 @@ source [file dirname [info script]]/route_changed.tcl
 
 # Read the placed repair without libraries. The router needs none, and run
 # 17's pin access took 1.2 GB this way.
-read_db $build/12_eco_placed.odb
+read_db $build/12_eco_shift.odb
 set block [ord::get_db_block]
-set changed [read_changed_nets $build/reports/12_changed_nets.txt]
+set changed [lsort -unique [concat [read_changed_nets $build/reports/12_changed_nets.txt] \
+  [read_changed_nets $build/reports/12_shift_nets.txt]]]
 puts "Nets to route: [llength $changed]"
 
 if {[llength $changed]} {

@@ -9,7 +9,8 @@ source [file dirname [info script]]/route_changed.tcl
 read_db $build/12_eco_access.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set changed [read_changed_nets $build/reports/12_changed_nets.txt]
+set changed [lsort -unique [concat [read_changed_nets $build/reports/12_changed_nets.txt] \
+  [read_changed_nets $build/reports/12_shift_nets.txt]]]
 puts "Nets to route: [llength $changed]"
 
 # BIU_ECO_PROBE=unrouted routes nothing, so that the route check is seen

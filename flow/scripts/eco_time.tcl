@@ -48,7 +48,8 @@ foreach corner [sta::scenes] {
 report_corner_timing "Timing after the repair, extracted ($mode mode)"
 
 # BIU_ECO_PROBE=target lowers the targets to 150 ps and half of each load
-# limit, so that the check below is seen to fail
+# limit, and BIU_ECO_PROBE=hold adds 200 ps of hold uncertainty to core_clk,
+# so that the checks below are seen to fail
 set slew_target 288.0
 set share 0.9
 set probe [expr {[info exists ::env(BIU_ECO_PROBE)] ? $::env(BIU_ECO_PROBE) : ""}]
@@ -56,6 +57,9 @@ if {$probe eq "target"} {
   set slew_target 150.0
   set share 0.5
   puts "BIU_ECO_PROBE=target: slew target $slew_target ps, loads at most half their limit"
+} elseif {$probe eq "hold"} {
+  set_clock_uncertainty -hold 208 [get_clocks core_clk]
+  puts "BIU_ECO_PROBE=hold: hold uncertainty of core_clk 208 ps"
 } elseif {$probe ni {"" unrouted}} {
   error "unknown BIU_ECO_PROBE $probe"
 }
@@ -70,11 +74,20 @@ dict for {name miss} $misses {
   }
 }
 lassign [electrical_worst] worst_slew slew_pin worst_load load_pin
-set line [format "After the route, %s mode: %d nets over target, worst slew %.1f ps at %s, worst load %.0f%% of its limit at %s" \
-  $mode [dict size $misses] $worst_slew $slew_pin $worst_load $load_pin]
+set lines [list [format "After the route, %s mode: %d nets over target, worst slew %.1f ps at %s, worst load %.0f%% of its limit at %s" \
+  $mode [dict size $misses] $worst_slew $slew_pin $worst_load $load_pin]]
+
+# Time hold at SS and FF. Shift mode must meet it here, since the recovery
+# only slows data path cells and no later stage repairs hold.
+set hold {}
+foreach corner {ss ff} {
+  dict set hold $corner [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]
+}
+lappend lines [format "After the route, %s mode: worst hold %+.1f ps at SS, %+.1f ps at FF" \
+  $mode [dict get $hold ss] [dict get $hold ff]]
 if {$probe eq ""} {
   set file [open $build/reports/12_eco_summary.txt a]
-  puts $file $line
+  puts $file [join $lines \n]
   close $file
 }
 
@@ -83,9 +96,21 @@ set file [open $build/reports/12_eco_summary.txt]
 puts [string trimright [read $file]]
 close $file
 if {$probe ne ""} {
-  puts $line
+  puts [join $lines \n]
 }
+set failures {}
 if {[dict size $misses]} {
-  error [format "%d nets are over %.0f ps or %.0f%% of their load limit after the route in %s mode" \
+  lappend failures [format "%d nets are over %.0f ps or %.0f%% of their load limit after the route in %s mode" \
     [dict size $misses] $slew_target [expr {100 * $share}] $mode]
+}
+if {$mode eq "shift"} {
+  foreach corner {ss ff} {
+    if {[dict get $hold $corner] < 0.0} {
+      lappend failures [format "shift-mode hold is %.1f ps at %s after the route" \
+        [dict get $hold $corner] [string toupper $corner]]
+    }
+  }
+}
+if {[llength $failures]} {
+  error [join $failures "; "]
 }

@@ -191,7 +191,7 @@ foreach key $timing_keys {
   set recovered [figure recovered $key]
   lappend rows [list "$mode $check at [string toupper $corner] (ps)" \
     [format "%+.1f" $closed] [format "%+.1f" $recovered]]
-  if {$recovered < 0.0 && $recovered < $closed} {
+  if {$recovered < 0.0 && ($recovered < $closed || "$mode $check" eq "shift hold")} {
     lappend violations [format "%s %s at %s: %+.1f ps closed, %+.1f ps recovered" \
       $mode $check [string toupper $corner] $closed $recovered]
   }
@@ -218,12 +218,12 @@ foreach row $rows {
 }
 lappend lines $rule ""
 if {[llength $violations]} {
-  lappend lines "FAILED: the recovery turned [llength $violations] setup or hold results into violations:" ""
+  lappend lines "FAILED: [llength $violations] results are violations that the recovery made, or shift-mode hold misses:" ""
   foreach violation $violations {
     lappend lines "- $violation"
   }
 } else {
-  lappend lines "No setup or hold result became a violation in either mode at SS or FF."
+  lappend lines "No setup or hold result became a violation in either mode at SS or FF, and shift-mode hold is met."
 }
 set file [open $build/reports/13_leakage_record.rst w]
 puts $file [join $lines \n]
@@ -231,5 +231,5 @@ close $file
 puts [join $lines \n]
 
 if {[llength $violations]} {
-  error "the recovery turned [llength $violations] setup or hold results into violations"
+  error "[llength $violations] setup or hold results of the recovered database are violations that the recovery made or shift-mode hold misses"
 }
