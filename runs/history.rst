@@ -203,7 +203,8 @@ A second session times both databases with the shift constraints. It gives
 each cell of the closed database its recovered flavor rather than loading
 the libraries and parasitics again. The stage fails, and removes the
 recovered database, when a slack that was not negative before the recovery
-is negative after it, or a negative one is worse. A figure that cannot be
+is negative after it, or a negative one is worse, and on any shift-mode
+hold slack below zero at SS or FF. A figure that cannot be
 read fails the stage too. ``BIU_RECORD_PROBE=hold`` raises the hold
 uncertainty of the recovered database in shift mode to show the failure.
 
