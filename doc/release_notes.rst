@@ -32,6 +32,11 @@ What changed
   clock network.
 - The routed picture names the macros and labels the pin edges, and a
   clock tree picture is made by ``make clock-image``.
+- The post-route repair repairs hold in shift mode in a stage of its own
+  (``12_eco_shift``) with the shift constraints. It fails when shift-mode
+  hold stays below zero at SS or FF, and so do the post-route timing and
+  the leakage record. Every earlier hold repair reads ``biu_func.sdc``
+  alone.
 
 Figures
 ~~~~~~~
@@ -39,7 +44,7 @@ Figures
 Release 1.0's figures are sign-off's from run 20, or the flow's from run
 21 where the stage is named. Release 1.1's are the flow's from run 23,
 which is not a sign-off run. Shift-mode hold is missed in run 23 by 1.6 ps
-at FF on the recovered database.
+at FF on the recovered database, which had no shift-mode repair.
 
 ===========================================  ======================  ======================
 figure                                       release 1.0             release 1.1 (run 23)

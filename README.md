@@ -27,7 +27,8 @@ clock tree and the scan enable distribution: every clock gate stands at
 its flops, the branches and leaves are balanced by measured arrival at the
 clock tree stage and again on a first global route, and the post-route
 repair aims at 288 ps and 90% of every load limit with a route of the
-changed nets only. No `make signoff` of these commits has run yet. The
+changed nets only, and then repairs hold in shift mode in a stage of its
+own (`12_eco_shift`). No `make signoff` of these commits has run yet. The
 [release notes](doc/release_notes.rst) list the changes and the figures
 before and after.
 
@@ -55,7 +56,7 @@ the SRAM macros rest on their typical-only Liberty and are estimates. The
 | step time, workload | 576 cycles with one lane | 547 cycles | RTL and bench unchanged |
 | die area at RTL freeze | at most 33,100 um2 | 33,014 um2 | 33,014 um2, outline unchanged |
 | core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | +0.7 ps closed and +1.1 ps recovered, at SS |
-| hold at SS and FF | met after extraction | +3.0 ps at FF | +1.8 ps at FF in func mode; shift mode -1.6 ps at FF, open |
+| hold at SS and FF | met after extraction | +3.0 ps at FF | run 23: +1.8 ps at FF in func mode, shift mode -1.6 ps at FF; the shift-mode repair has not yet run on a routed layout |
 | fabric clock | 400 MHz, 75 ps uncertainty | met at every corner | not judged |
 | scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed | floorplan check passed after placement |
 | port registers | within 50 ps of their mean | 30.5, 36.9 and 41.7 ps at SS, TT and FF | within 18.5 ps (SS) and 14.0 ps (FF), `report_clocks.tcl` |
@@ -72,8 +73,11 @@ Release 1.0 closed every target in its column, with `signoff/pending`
 empty and the lock check passing. For release 1.1 these are open:
 
 - Shift-mode hold: the flow's leakage record of run 23 gives -1.6 ps at FF
-  on the recovered database (-6.6 ps closed). No stage after the clock
-  balance repairs hold in shift mode. It stands in `signoff/pending`.
+  on the recovered database (-6.6 ps closed), because every hold repair of
+  that flow read `biu_func.sdc` alone. The stage `12_eco_shift` now repairs
+  it in a session with the shift constraints and fails on a miss, as do the
+  post-route timing and the leakage record. Sign-off has not judged it, and
+  it stands in `signoff/pending`.
 - No `make signoff` has run on the release 1.1 flow, so none of its
   figures is sign-off's. Run 23 reached the GDS through
   `make final`; its views, the project's scan and four-state scripts and
@@ -115,7 +119,7 @@ with the floorplan check and `signoff run --early`. It ends with a line
 |---|---|
 | `make synth`, `place`, `cts`, `route` | the flow up to that stage in `build/flow/` |
 | `make routed-image`, `make clock-image` | pictures of the final layout and of its clock tree |
-| `make final` | post-route repair, leakage recovery and its record, GDS |
+| `make final` | post-route repair in func and shift mode, leakage recovery and its record, GDS |
 | `make views`, `make check-views` | the hand-off views in `build/flow/views/`, and their check |
 | `make signoff` | all of the above, the project's scripts, and `signoff run` |
 
