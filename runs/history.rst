@@ -190,6 +190,17 @@ the recovered database (6.6 ps on the closed one) in the leakage record,
 and stands in ``signoff/pending``. The balance still pads the tree with
 1,063 delay buffers, and the views and sign-off of this run have not run.
 
+Run 24 (`Run 24: shift-mode hold repair and the release 1.1 build
+<r24_shift_hold.rst>`__) gives the true cause of run 23's shift-mode miss:
+every hold repair of the flow read ``biu_func.sdc`` alone. A new stage
+``12_eco_shift`` repairs hold with the shift constraints after the
+functional post-route repair, and the stage, the post-route timing and the
+leakage record fail on a shift-mode hold miss. A trial on the global
+route took shift-mode hold from -5.4 and -4.0 ps (SS, FF) to +14.4 and
++10.1 ps with 38 buffers. The misses were on halo ring input flops and the
+core reset synchronizer, none on the scan path. Run 24 then built release
+1.1 in a fresh clone and routed it to the same database as run 23.
+
 Leakage record
 --------------
 

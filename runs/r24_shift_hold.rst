@@ -1,0 +1,78 @@
+Run 24: shift-mode hold repair and the release 1.1 build
+========================================================
+
+Run 23 wrote its GDS with shift-mode hold at -6.6 ps (FF) on the closed
+database and -1.6 ps on the recovered one. Every stage of that flow opened
+its database with ``biu_func.sdc`` alone, so each hold repair (the tree
+stage, the global route stage and the post-route repair) ran without the
+shift constraints. The shift constraints were read only to measure, after
+the post-route repair and in the leakage record, and the leakage record
+failed only on a result that the recovery made worse.
+
+Fix
+---
+
+A new stage ``12_eco_shift`` (``flow/scripts/eco_shift.tcl``) reads the
+functional repair's database with ``biu_shift.sdc`` and ``biu_scan.sdc``
+and the final stage's extraction. It repairs every shift-mode endpoint to
+zero, then to 10 ps wherever a hold buffer costs func mode nothing: the
+scan path, endpoints that func mode does not time, and endpoints with at
+least 100 ps of functional setup slack in the record that the functional
+repair now writes (``reports/12_func_setup.txt``). The new buffers are
+legalized with every other cell locked, and their nets join the route of
+the changed nets. The stage fails when shift-mode hold is below zero at SS
+or FF after its repair. The post-route timing (``eco_time.tcl``) fails on
+the same after the route and extraction, and the leakage record fails on
+any shift-mode hold miss of the recovered database.
+
+Trial on the global route
+-------------------------
+
+Before the routed database existed, the stage ran as a copy on this run's
+``9_global_route`` database with global route parasitics, which decided
+the second pass. It found four endpoints below zero, none on the scan
+path::
+
+   -5.4 ps  u_halo_ring/stage1[231]$_DFF_P_/D
+   -4.6 ps  u_core_reset_sync/stage1$_DFF_P_/D
+   -1.2 ps  u_halo_ring/stage1[249]$_DFF_P_/D
+   -0.0 ps  u_halo_ring/stage1[252]$_DFF_P_/D
+
+These are halo ring input flops, whose functional hold slack on the same
+database is +10.7 ps for the first of them, and the first flop of the core
+reset synchronizer, whose hold func mode does not check. The first pass
+inserted 4 buffers and left +0.3 ps at FF. The margin pass then found 34
+endpoints within 10 ps, each with at least 100 ps of functional setup
+slack, and inserted 34 buffers::
+
+   Shift-mode hold repair: 38 buffers, 75 nets to route; worst hold -5.4 ps
+   at SS and -4.0 ps at FF before, +14.4 and +10.1 after
+
+Build
+-----
+
+The build ran in a fresh clone of ``087b5f1`` with an empty build folder
+(``make build/flow/11_final.odb``) on the pinned 8 threads. The inputs of
+the stages up to ``11_final`` are the same files in every later commit
+of this work, so ``make`` keeps them at the fix's commit. The stage times
+were about twice run 23's on the same inputs, since the machine ran
+slower:
+
+=================  ==========  ==========
+stage              run 23      run 24
+=================  ==========  ==========
+clock tree         19.2 min    34.6 min
+clock balance      16.2 min    33.1 min
+global route       8.1 min     17.2 min
+detailed route     114 min     217 min
+=================  ==========  ==========
+
+Detailed routing went through the same violation counts as run 23
+(20,519, 3,140, 2,116, 70, 9, 9, 0), so the routed database equals run 23's.
+
+Post-route stages
+-----------------
+
+The post-route stages run on ``3ecfe4a`` through ``make final`` in the
+same clone, and had not ended when this record was written. Sign-off has
+not run on this build.
