@@ -33,7 +33,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 21     ba9f085     global route     -1        -0.001    +6        0         n/a      18,491        r21_release_1_0_tree.rst
 22     ea110d5+    clock balance    -71       -1.113    -9        n/a       n/a      n/a           r22_tree_trials.rst
 23     7a8d217     GDS              +1        0         -2        0         0        18,530        r23_routed.rst
-24     3ecfe4a     repair, running  n/a       n/a       n/a       0         0        18,530        r24_shift_hold.rst
+24     3ecfe4a     shift repair     n/a       n/a       +10.0     0         0        n/a           r24_shift_hold.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
@@ -87,8 +87,9 @@ figures are the flow's on the recovered database, its hold figure is shift
 mode's at FF (-1.6 ps; +1.8 ps in functional mode), and its DRC figure is
 the router's count. Run 24 built ``087b5f1`` in a fresh clone from an empty
 build folder to ``11_final`` and runs the post-route stages of
-``3ecfe4a``, whose inputs of the earlier stages are the same; its DRC
-figure is the router's count.
+``3ecfe4a``, whose inputs of the earlier stages are the same; its hold
+figure is shift mode's at FF after ``12_eco_shift``, before the route of
+its buffers, and its DRC figure is the router's count.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``); it was

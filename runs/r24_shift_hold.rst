@@ -73,6 +73,31 @@ Detailed routing went through the same violation counts as run 23
 Post-route stages
 -----------------
 
-The post-route stages run on ``3ecfe4a`` through ``make final`` in the
-same clone, and had not ended when this record was written. Sign-off has
-not run on this build.
+The post-route stages ran on ``3ecfe4a`` through ``make final`` in the
+same clone. The functional repair (``12_eco_placed``, 13.3 minutes) wrote
+the functional setup record of 30,050 endpoints. ``12_eco_shift`` then
+found three endpoints below zero, all halo ring input flops, and repaired
+them in 3.6 minutes (``build/flow/logs/12_eco_shift.log``)::
+
+   Before the repair: 3 endpoints below zero in shift mode, 0 of them on the scan path
+         -8.2 ps  u_halo_ring/stage1[106]$_DFF_P_/D
+         -7.1 ps  u_halo_ring/stage1[245]$_DFF_P_/D
+         -6.6 ps  u_halo_ring/stage1[88]$_DFF_P_/D
+   Shift-mode hold repair: 35 buffers, 68 nets to route; worst hold -7.1 ps
+   at SS and -8.2 ps at FF before, +14.1 and +10.0 after
+
+The worst path runs from ``ring_in[106]`` through its port buffer and two
+repeaters (one of them a slew buffer of the functional repair) to a flop
+whose clock arrives 36.8 ps after the mean arrival that the input delay
+takes at FF. The first pass inserted 3 buffers (+1.6 ps), and the margin
+pass 32 more at endpoints with at least 100 ps of functional setup slack,
+none of which was left out.
+
+``BIU_SHIFT_PROBE=unrepaired`` ran the stage on the same
+``12_eco_placed`` without the repair, and its check failed as it must::
+
+   Error: eco_shift.tcl, 176 shift-mode hold is -7.1 ps at SS after the repair
+
+The route of the changed nets, the post-route timing, the recovery and the
+GDS had not ended when this record was written. Sign-off has not run on
+this build.
