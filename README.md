@@ -56,7 +56,7 @@ the SRAM macros rest on their typical-only Liberty and are estimates. The
 | step time, workload | 576 cycles with one lane | 547 cycles | RTL and bench unchanged |
 | die area at RTL freeze | at most 33,100 um2 | 33,014 um2 | 33,014 um2, outline unchanged |
 | core clock at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | +5.0 ps setup, worst mode and corner | +0.7 ps closed and +1.1 ps recovered, at SS |
-| hold at SS and FF | met after extraction | +3.0 ps at FF | run 23: +1.8 ps at FF in func mode, shift mode -1.6 ps at FF; the shift-mode repair has not yet run on a routed layout |
+| hold at SS and FF | met after extraction | +3.0 ps at FF | run 23: +1.8 ps at FF in func mode, shift mode -1.6 ps at FF; run 24 (`3ecfe4a`): shift mode +14.1 and +10.0 ps at SS and FF after `12_eco_shift`, before the route of its 35 buffers |
 | fabric clock | 400 MHz, 75 ps uncertainty | met at every corner | not judged |
 | scan | 16 balanced chains | 16 chains of 899 or 900 flops, all flushed | floorplan check passed after placement |
 | port registers | within 50 ps of their mean | 30.5, 36.9 and 41.7 ps at SS, TT and FF | within 18.5 ps (SS) and 14.0 ps (FF), `report_clocks.tcl` |
