@@ -98,6 +98,38 @@ none of which was left out.
 
    Error: eco_shift.tcl, 176 shift-mode hold is -7.1 ps at SS after the repair
 
-The route of the changed nets, the post-route timing, the recovery and the
-GDS had not ended when this record was written. Sign-off has not run on
-this build.
+The route of the functional repair's 5 nets and of the 68 nets of the
+shift-mode repair routed 73 nets with 0 router violations. The post-route
+timing (``12_eco_time_func.log`` and ``12_eco_time_shift.log``) then read
+the extracted ``12_eco``::
+
+   After the route, func mode: worst hold +10.5 ps at SS, +1.8 ps at FF
+   After the route, shift mode: worst hold +14.2 ps at SS, +8.1 ps at FF
+   0 nets over target in both modes, worst slew 281.8 ps, worst load 63%
+
+Func-mode setup was +0.7 ps at SS. The recovery (22.1 minutes) swapped
+37,031 cells and put back 2,794, and the leakage record
+(``13_leakage_record.log``) gives, closed and recovered:
+
+===============================  ==========  ==========
+figure                           closed      recovered
+===============================  ==========  ==========
+TT leakage, total (mW)           1.348       1.187
+SLVT cells                       18.9%       1.3%
+RVT cells                        75.1%       95.3%
+func setup at SS (ps)            +0.7        +1.1
+func hold at SS / FF (ps)        +10.5/+1.8  +10.5/+1.8
+shift hold at SS / FF (ps)       +14.2/+8.1  +26.7/+9.9
+===============================  ==========  ==========
+
+The GDS was written at 23:12, 68 minutes after the post-route stages
+began.
+
+With ``BIU_ECO_MODE=shift BIU_ECO_PROBE=hold``, which sets a hold
+uncertainty of 208 ps on ``core_clk``, the post-route timing failed as it
+must::
+
+   After the route, shift mode: worst hold -185.8 ps at SS, -191.9 ps at FF
+   Error: eco_time.tcl, 116 shift-mode hold is -185.8 ps at SS after the route; shift-mode hold is -191.9 ps at FF after the route
+
+Sign-off of this build is recorded below once it has run.
