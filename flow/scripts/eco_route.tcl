@@ -112,8 +112,9 @@ if {[llength $changed]} {
 # Check the new wires with the router's check, every net regular. Where a
 # marker names a changed net, rip up every net that it names and route them
 # again as changed nets, so that the router sees each of them as a route
-# and not as a held special wire. Up to three rounds; the stage fails on
-# any marker left.
+# and not as a held special wire. The next round checks the boxes of the
+# nets routed again, since a marker of their new wires names one of them.
+# Up to three rounds; the stage fails on any marker left.
 set check_count 0
 set checked $changed
 set repaired {}
@@ -144,7 +145,7 @@ if {[llength $changed] && $probe ne "unrouted"} {
     step "Routing [llength $again] nets again, round $round"
     set violations [route_changed_nets $again 20.0 $build/reports/12_route_drc_$round.rpt 1]
     set repaired [lsort -unique [concat $repaired $again]]
-    set checked [lsort -unique [concat $checked $again]]
+    set checked $again
   }
 }
 set file [open $build/reports/12_repaired_nets.txt w]
