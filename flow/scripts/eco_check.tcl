@@ -1,0 +1,168 @@
+# BIU post-route repair, the router's check of the routed nets
+#
+# One round: reads 12_eco.odb in a session of its own, so that the router's
+# check loads every net regular and wired, and checks a box around each
+# net of reports/12_check_nets.txt. The route of the changed nets holds the
+# other nets as special wires, against which the router keeps only the
+# minimum spacing: run 24's route left corner-to-corner spacing violations
+# on M2, M3 and M5 that sign-off's routing check found and the route did
+# not. The check must run in a new session, since in the session of a
+# route it reuses the router's design with the held nets still special.
+#
+# Where a marker names a checked net, every regular net that it names is
+# ripped up and routed again as a changed net, so that the router sees each
+# of them as a route, and the database is written again. The next round
+# checks the nets routed again. The round writes reports/12_check_state.txt:
+# "clean" when no marker names a checked net, "again" after a route. With
+# BIU_ECO_ROUND=last, or BIU_ECO_PROBE=drc, a marker fails the round.
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/route_changed.tcl
+
+# Boxes {x1 y1 x2 y2} around the wires of the named nets, one a net,
+# widened by margin database units. They are not merged: the router's
+# check of run 24's nets in two merged boxes took over 40 GB.
+proc wire_boxes {names margin} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    lassign [wire_box $wire] x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  return [lsort -unique $boxes]
+}
+
+# The router's design rule check, with every net regular and wired, in the
+# boxes around the named nets' wires. Returns the markers that name one of
+# these nets as a source, each as {type layer sources box}, one for each
+# place. The check of the route itself holds the other nets as special
+# wires, and the router then keeps only the minimum spacing to them: run
+# 24's route left corner-to-corner spacing violations on M2, M3 and M5
+# that only this check finds.
+proc changed_net_markers {names report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set wanted [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
+  set markers {}
+  global check_count
+  foreach box [wire_boxes $names [expr {3 * $dbu}]] {
+    incr check_count
+    set file $report.$check_count
+    file delete $file
+    drt::check_drc -box $box -output_file $file -marker_name eco_check_$check_count
+    if {![file exists $file]} {
+      error "the router's check wrote no report for the box $box"
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    file delete $file
+    set type ""
+    set sources {}
+    foreach line [split $text \n] {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set sources {}
+      } elseif {[regexp {^\s*srcs: (.*)$} $line -> list]} {
+        set sources {}
+        foreach item [regexp -all -inline {\S+} $list] {
+          if {[regexp {^net:(.*)$} $item -> name]} {
+            lappend sources $name
+          }
+        }
+      } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+        set hit 0
+        foreach name $sources {
+          if {[dict exists $wanted $name]} {
+            set hit 1
+          }
+        }
+        if {$hit} {
+          lappend markers [list $type $layer [lsort $sources] [list $x1 $y1 $x2 $y2]]
+        }
+      } elseif {[string trim $line] ne ""} {
+        error "unread line in the router's check report: $line"
+      }
+    }
+  }
+  return [lsort -unique $markers]
+}
+
+set round [expr {[info exists ::env(BIU_ECO_ROUND)] ? $::env(BIU_ECO_ROUND) : 1}]
+set probe [expr {[info exists ::env(BIU_ECO_PROBE)] ? $::env(BIU_ECO_PROBE) : ""}]
+if {$probe eq "drc"} {
+  puts "BIU_ECO_PROBE=drc: a marker is not repaired"
+}
+read_db $build/12_eco.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+file delete $build/reports/12_check_state.txt
+set checked [read_changed_nets $build/reports/12_check_nets.txt]
+puts "Nets to check, round $round: [llength $checked]"
+
+set check_count 0
+step "Checking the routed nets"
+set markers [changed_net_markers $checked $build/reports/12_eco_check.rpt]
+puts "Markers that name a checked net: [llength $markers]"
+foreach marker $markers {
+  lassign $marker type layer sources box
+  puts "  $type on $layer: [join $sources {, }] at $box"
+}
+set file [open $build/reports/12_eco_markers_$round.txt w]
+foreach marker $markers {
+  puts $file $marker
+}
+close $file
+if {![llength $markers]} {
+  set file [open $build/reports/12_check_state.txt w]
+  puts $file clean
+  close $file
+  set file [open $build/reports/12_eco_summary.txt a]
+  puts $file "Router's check of the routed nets, round $round: no marker"
+  close $file
+  exit 0
+}
+if {$round eq "last" || $probe eq "drc"} {
+  error "the router's check found [llength $markers] markers on the routed nets in round $round"
+}
+
+# Route every regular net that a marker names again
+set again {}
+foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 2}]]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend again $name
+}
+if {![llength $again]} {
+  error "the markers of round $round name no regular net to route again"
+}
+set_global_routing_layer_adjustment M2-M3 0.8
+step "Routing [llength $again] nets again"
+route_changed_nets $again 20.0 $build/reports/12_route_drc_$round.rpt 1
+
+set file [open $build/reports/12_check_nets.txt w]
+foreach name $again {
+  puts $file $name
+}
+close $file
+set file [open $build/reports/12_repaired_nets.txt a]
+foreach name $again {
+  puts $file $name
+}
+close $file
+set file [open $build/reports/12_eco_summary.txt a]
+puts $file "Router's check of the routed nets, round $round: [llength $markers] markers, [llength $again] nets routed again"
+close $file
+set file [open $build/reports/12_check_state.txt w]
+puts $file again
+close $file
+save_stage 12_eco.odb
+write_def $build/12_eco.def
