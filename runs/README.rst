@@ -34,6 +34,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 22     ea110d5+    clock balance    -71       -1.113    -9        n/a       n/a      n/a           r22_tree_trials.rst
 23     7a8d217     GDS              +1        0         -2        0         0        18,530        r23_routed.rst
 24     3ecfe4a     shift repair     n/a       n/a       +10.0     0         0        n/a           r24_shift_hold.rst
+25     f4fdf6c     sign-off FAIL    +1        0         +2        0         6        n/a           r25_signoff_routing.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
@@ -89,7 +90,10 @@ the router's count. Run 24 built ``087b5f1`` in a fresh clone from an empty
 build folder to ``11_final`` and runs the post-route stages of
 ``3ecfe4a``, whose inputs of the earlier stages are the same; its hold
 figure is shift mode's at FF after ``12_eco_shift``, before the route of
-its buffers, and its DRC figure is the router's count.
+its buffers, and its DRC figure is the router's count. Run 25 ran
+``make signoff`` on run 24's build folder at ``f4fdf6c``, whose flow
+inputs are the same, and redid no stage; its figures are sign-off's, and
+its DRC figure counts the routing check's corner spacing violations.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``); it was
