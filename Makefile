@@ -157,14 +157,16 @@ $(BUILD)/12_eco_access.odb: $(BUILD)/12_eco_shift.odb $(BUILD)/12_eco_access.inp
 	$(call stage,eco_access)
 
 $(eval $(call inputs,12_eco,flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/route_changed.tcl flow/scripts/eco_time.tcl flow/scripts/vt_swap.tcl flow/scripts/slew_repair.tcl constraints/biu_shift.sdc constraints/biu_scan.sdc $(TIMING_SCRIPTS) $(STAGE_SCRIPTS)))
-# The router's check of the routed nets runs in sessions of its own, each
-# of which may route the nets of its markers again: three such rounds, then
-# a last one that fails on any marker
+# The router's check of the routed nets runs in sessions of its own, and
+# the nets of its markers are routed again in another: three such rounds,
+# then a last check that fails on any marker
 $(BUILD)/12_eco.odb: $(BUILD)/12_eco_access.odb $(BUILD)/12_eco.inputs
 	$(call stage,eco_route)
 	for round in 1 2 3 last; do \
 	  BIU_ECO_ROUND=$$round $(OPENROAD) flow/scripts/eco_check.tcl 2>&1 | tee $(BUILD)/logs/12_eco_check_$$round.log || { rm -f $@; exit 1; }; \
 	  grep -qx clean $(BUILD)/reports/12_check_state.txt && break; \
+	  grep -qx route $(BUILD)/reports/12_check_state.txt || { rm -f $@; exit 1; }; \
+	  BIU_ECO_ROUND=$$round BIU_ECO_STEP=route $(OPENROAD) flow/scripts/eco_check.tcl 2>&1 | tee $(BUILD)/logs/12_eco_route_$$round.log || { rm -f $@; exit 1; }; \
 	  grep -qx again $(BUILD)/reports/12_check_state.txt || { rm -f $@; exit 1; }; \
 	done
 	BIU_ECO_MODE=func $(OPENROAD) flow/scripts/eco_time.tcl 2>&1 | tee $(BUILD)/logs/12_eco_time_func.log || { rm -f $@; exit 1; }

@@ -9,12 +9,17 @@
 # not. The check must run in a new session, since in the session of a
 # route it reuses the router's design with the held nets still special.
 #
-# Where a marker names a checked net, every regular net that it names is
-# ripped up and routed again as a changed net, so that the router sees each
-# of them as a route, and the database is written again. The next round
-# checks the nets routed again. The round writes reports/12_check_state.txt:
-# "clean" when no marker names a checked net, "again" after a route. With
-# BIU_ECO_ROUND=last, or BIU_ECO_PROBE=drc, a marker fails the round.
+# Where a marker names a checked net, the check writes every regular net
+# that it names to reports/12_again_nets.txt. A second session
+# (BIU_ECO_STEP=route) rips them up and routes them again as changed nets,
+# so that the router sees each of them as a route, and writes the database
+# again; the next round checks the nets routed again. The route too needs
+# a session of its own, since after the check the router's design holds
+# every net regular and wired: a route in the check's session grew to
+# 29 GB. Each step writes reports/12_check_state.txt: "clean" when no
+# marker names a checked net, "route" when nets are to be routed again,
+# "again" after the route. With BIU_ECO_ROUND=last, or BIU_ECO_PROBE=drc,
+# a marker fails the check.
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_changed.tcl
@@ -92,6 +97,7 @@ proc changed_net_markers {names report} {
 }
 
 set round [expr {[info exists ::env(BIU_ECO_ROUND)] ? $::env(BIU_ECO_ROUND) : 1}]
+set step_name [expr {[info exists ::env(BIU_ECO_STEP)] ? $::env(BIU_ECO_STEP) : "check"}]
 set probe [expr {[info exists ::env(BIU_ECO_PROBE)] ? $::env(BIU_ECO_PROBE) : ""}]
 if {$probe eq "drc"} {
   puts "BIU_ECO_PROBE=drc: a marker is not repaired"
@@ -100,69 +106,75 @@ read_db $build/12_eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file delete $build/reports/12_check_state.txt
-set checked [read_changed_nets $build/reports/12_check_nets.txt]
-puts "Nets to check, round $round: [llength $checked]"
 
-set check_count 0
-step "Checking the routed nets"
-set markers [changed_net_markers $checked $build/reports/12_eco_check.rpt]
-puts "Markers that name a checked net: [llength $markers]"
-foreach marker $markers {
-  lassign $marker type layer sources box
-  puts "  $type on $layer: [join $sources {, }] at $box"
-}
-set file [open $build/reports/12_eco_markers_$round.txt w]
-foreach marker $markers {
-  puts $file $marker
-}
-close $file
-if {![llength $markers]} {
-  set file [open $build/reports/12_check_state.txt w]
-  puts $file clean
-  close $file
-  set file [open $build/reports/12_eco_summary.txt a]
-  puts $file "Router's check of the routed nets, round $round: no marker"
-  close $file
-  exit 0
-}
-if {$round eq "last" || $probe eq "drc"} {
-  error "the router's check found [llength $markers] markers on the routed nets in round $round"
-}
-
-# Route every regular net that a marker names again
-set again {}
-foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 2}]]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
+proc write_lines {path lines {mode w}} {
+  set file [open $path $mode]
+  foreach line $lines {
+    puts $file $line
   }
+  close $file
+}
+
+if {$step_name eq "check"} {
+  set checked [read_changed_nets $build/reports/12_check_nets.txt]
+  puts "Nets to check, round $round: [llength $checked]"
+  set check_count 0
+  step "Checking the routed nets"
+  set markers [changed_net_markers $checked $build/reports/12_eco_check.rpt]
+  puts "Markers that name a checked net: [llength $markers]"
+  foreach marker $markers {
+    lassign $marker type layer sources box
+    puts "  $type on $layer: [join $sources {, }] at $box"
+  }
+  write_lines $build/reports/12_eco_markers_$round.txt $markers
+  if {![llength $markers]} {
+    write_lines $build/reports/12_eco_summary.txt [list "Router's check of the routed nets, round $round: no marker"] a
+    write_lines $build/reports/12_check_state.txt clean
+    exit 0
+  }
+  if {$round eq "last" || $probe eq "drc"} {
+    error "the router's check found [llength $markers] markers on the routed nets in round $round"
+  }
+  set again {}
+  foreach name [lsort -unique [concat {*}[lmap marker $markers {lindex $marker 2}]]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend again $name
+    }
+  }
+  if {![llength $again]} {
+    error "the markers of round $round name no regular net to route again"
+  }
+  write_lines $build/reports/12_again_nets.txt $again
+  write_lines $build/reports/12_eco_summary.txt [list "Router's check of the routed nets, round $round: [llength $markers] markers, [llength $again] nets to route again"] a
+  write_lines $build/reports/12_check_state.txt route
+  exit 0
+} elseif {$step_name ne "route"} {
+  error "unknown BIU_ECO_STEP $step_name"
+}
+
+# Route the nets of the markers again, as the route of the changed nets
+# does: without the filler cells, which go back afterwards
+set again [read_changed_nets $build/reports/12_again_nets.txt]
+foreach name $again {
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend again $name
 }
-if {![llength $again]} {
-  error "the markers of round $round name no regular net to route again"
-}
+remove_fillers
 set_global_routing_layer_adjustment M2-M3 0.8
-step "Routing [llength $again] nets again"
+step "Routing [llength $again] nets again, round $round"
 route_changed_nets $again 20.0 $build/reports/12_route_drc_$round.rpt 1
+set fillers {}
+foreach flavor {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
 
-set file [open $build/reports/12_check_nets.txt w]
-foreach name $again {
-  puts $file $name
-}
-close $file
-set file [open $build/reports/12_repaired_nets.txt a]
-foreach name $again {
-  puts $file $name
-}
-close $file
-set file [open $build/reports/12_eco_summary.txt a]
-puts $file "Router's check of the routed nets, round $round: [llength $markers] markers, [llength $again] nets routed again"
-close $file
-set file [open $build/reports/12_check_state.txt w]
-puts $file again
-close $file
+write_lines $build/reports/12_check_nets.txt $again
+write_lines $build/reports/12_repaired_nets.txt $again a
+write_lines $build/reports/12_check_state.txt again
 save_stage 12_eco.odb
 write_def $build/12_eco.def
