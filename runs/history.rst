@@ -199,7 +199,20 @@ leakage record fail on a shift-mode hold miss. A trial on the global
 route took shift-mode hold from -5.4 and -4.0 ps (SS, FF) to +14.4 and
 +10.1 ps with 38 buffers. The misses were on halo ring input flops and the
 core reset synchronizer, none on the scan path. Run 24 then built release
-1.1 in a fresh clone and routed it to the same database as run 23.
+1.1 in a fresh clone and routed it to the same database as run 23. Its
+post-route stages met shift-mode hold: +14.2 and +8.1 ps (SS, FF) closed,
++26.7 and +9.9 ps recovered.
+
+Run 25 (`Run 25: sign-off of run 24's build, and the router's check of the
+ECO route <r25_signoff_routing.rst>`__) ran ``make signoff`` on that build:
+timing met in every mode and corner (+1.1 ps setup, +1.8 ps hold), every
+project step passed, and both signoff runs failed on six corner-to-corner
+spacing violations between nets of the route of the changed nets and nets
+that the route held as special wires. The router keeps only the minimum
+spacing to such wires. The post-route repair now runs the router's own
+check on the routed nets, with every net regular, in a session of its
+own, routes the nets of its markers again in another, and fails on any
+marker left after three rounds.
 
 Leakage record
 --------------

@@ -77,8 +77,32 @@ Fix
 runs the router's check in a box of 3 um around the wire of each routed
 net, one box a net (two merged boxes over the same nets took over 40 GB).
 Every marker that names a routed net is recorded. The regular nets that
-the markers name are ripped up and routed again as changed nets, so that
-the router sees each of them as a route, and the database is written
-again. ``make`` runs up to three such rounds, each on the nets of the round
-before, and a last one that fails on any marker. ``BIU_ECO_PROBE=drc``
-fails the first round on any marker.
+the markers name are written out, and a second session rips them up and
+routes them again as changed nets, without the filler cells, so that the
+router sees each of them as a route; it then writes the database again.
+The route cannot share the check's session either: there the router's
+design holds every net regular and wired, and a first try grew to 29 GB
+with 347 violations at a third of its first iteration before it was
+stopped. ``make`` runs up to three rounds of check and route, each
+checking the nets of the route before, and a last check that fails on any
+marker. ``BIU_ECO_PROBE=drc`` fails the first check on any marker.
+
+Probe
+-----
+
+With ``BIU_ECO_PROBE=drc``, the check of ``aca1004`` (the same check as
+in the later commits) ran on run 24's recovered database, whose wiring
+is that of its ``12_eco``, over the 73 routed nets in 12 minutes on 4
+threads. It found the six places of sign-off's routing check and failed::
+
+   Markers that name a checked net: 6
+     Corner Spacing on M2: u_config/eco_slew_net13371, u_config/net7602 at 124.3720 152.4780 124.3750 152.4960
+     Corner Spacing on M3: net7185, u_config/_1397_ at 118.5660 181.9630 118.5840 181.9630
+     Corner Spacing on M3: u_config/_0640_, u_config/_1397_ at 120.6540 197.1590 120.6720 197.1620
+     Corner Spacing on M3: g_lane\[0\].u_bond_lane/_20724_, net13388 at 82.1340 201.7900 82.1520 201.7930
+     Corner Spacing on M3: g_lane\[0\].u_bond_lane/net9299, u_config/eco_slew_net13371 at 123.2820 154.7780 123.3000 154.7950
+     Corner Spacing on M5: ring_in[75], ring_in[76] at 0.1680 72.0430 0.1920 72.0720
+   Error: eco_check.tcl, 130 the router's check found 6 markers on the routed nets in round 1
+
+Run 26, the post-route stages again with this check, is recorded below
+once it has run.
