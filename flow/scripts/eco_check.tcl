@@ -6,8 +6,11 @@
 # other nets as special wires, against which the router keeps only the
 # minimum spacing: run 24's route left corner-to-corner spacing violations
 # on M2, M3 and M5 that sign-off's routing check found and the route did
-# not. The check must run in a new session, since in the session of a
-# route it reuses the router's design with the held nets still special.
+# not. The route now grows the held M2 and M3 line ends for that rule
+# (route_changed.tcl), and its own markers count against the grown shapes,
+# so this check of the real wiring is the one that decides. It must run in
+# a new session, since in the session of a route it reuses the router's
+# design with the held nets still special.
 #
 # Where a marker names a checked net, the check writes every regular net
 # that it names to reports/12_again_nets.txt. A second session

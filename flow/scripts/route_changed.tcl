@@ -30,14 +30,98 @@ proc meets_any {box boxes} {
   return 0
 }
 
+# Line-end growth of held shapes, in nm (database units at 1,000 a um),
+# by layer: {side along}. The router keeps only the minimum spacing S to a held shape, not
+# the corner-to-corner spacing C of the kit's rules (CORNERSPACING
+# CONVEXCORNER, 20 nm on M2 and M3), and reports no violation: routes held
+# that way left corner spacing violations on M2 and M3 next to held line
+# ends. A held line end on M2 or M3 therefore gets a box 1 nm wider than
+# the wire on each side and L nm long beyond the end. A new line end on the
+# next track lies at most S - 1 from that box across the track, so the
+# router keeps it at least sqrt(2S - 1) beyond the box, and so
+# L + sqrt(2S - 1) >= C beyond the real end. With S = 18 nm and C = 20 nm,
+# L is 16 nm. M4 to M7 (C = 40 nm) are not grown: there the one corner
+# spacing violation seen was between two port wires at the die edge, and
+# a route again clears it.
+set ::held_growth {M2 {1 16} M3 {1 16}}
+
+# The metal rectangles {layer x1 y1 x2 y2} of a wire shape: the shape
+# itself, or each metal box of a via at its place
+proc shape_rects {shape} {
+  if {![$shape isVia]} {
+    return [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  lassign [$shape getViaXY] x y
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  set rects {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      continue
+    }
+    lappend rects [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $rects
+}
+
+# Whether a point lies inside any rectangle of a list on a layer
+proc point_covered {layer px py rects} {
+  foreach rect $rects {
+    lassign $rect l x1 y1 x2 y2
+    if {$l eq $layer && $px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The growth boxes {layer x1 y1 x2 y2} at the line ends of a net's held
+# rectangles: at each end of a rectangle along its layer's direction that
+# no other rectangle of the net continues
+proc line_end_boxes {rects} {
+  set boxes {}
+  foreach rect $rects {
+    lassign $rect layer x1 y1 x2 y2
+    if {![dict exists $::held_growth $layer]} {
+      continue
+    }
+    lassign [dict get $::held_growth $layer] side along
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {[$tech_layer getDirection] eq "VERTICAL"} {
+      set mx [expr {($x1 + $x2) / 2}]
+      if {![point_covered $layer $mx [expr {$y2 + 1}] $rects]} {
+        lappend boxes [list $layer [expr {$x1 - $side}] $y2 [expr {$x2 + $side}] [expr {$y2 + $along}]]
+      }
+      if {![point_covered $layer $mx [expr {$y1 - 1}] $rects]} {
+        lappend boxes [list $layer [expr {$x1 - $side}] [expr {$y1 - $along}] [expr {$x2 + $side}] $y1]
+      }
+    } else {
+      set my [expr {($y1 + $y2) / 2}]
+      if {![point_covered $layer [expr {$x2 + 1}] $my $rects]} {
+        lappend boxes [list $layer $x2 [expr {$y1 - $side}] [expr {$x2 + $along}] [expr {$y2 + $side}]]
+      }
+      if {![point_covered $layer [expr {$x1 - 1}] $my $rects]} {
+        lappend boxes [list $layer [expr {$x1 - $along}] [expr {$y1 - $side}] $x1 [expr {$y2 + $side}]]
+      }
+    }
+  }
+  return $boxes
+}
+
 # Copy the shapes of a wire that meet a region into a special wire of its
-# net, and return their number
+# net, with growth boxes at their line ends, and return the number of
+# shapes copied
 proc copy_as_special {net wire region} {
   set special ""
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set count 0
+  set rects {}
   $paths begin $wire
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
@@ -58,7 +142,16 @@ proc copy_as_special {net wire region} {
       } else {
         odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
+      lappend rects {*}[shape_rects $shape]
       incr count
+    }
+  }
+  if {$special ne ""} {
+    set tech [ord::get_db_tech]
+    foreach box [line_end_boxes $rects] {
+      lassign $box layer x1 y1 x2 y2
+      odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr ::grown_ends
     }
   }
   return $count
@@ -82,15 +175,21 @@ proc read_changed_nets {path} {
 # the net, so that the router can neither rip it up nor delete it when it
 # writes its result, and the net becomes special for the routing. The
 # shapes of held nets near the changed ones (within margin um of their
-# pins' bounding boxes) are copied as special wires, which the router
-# routes around, and the rest of the die is left empty, which keeps the
-# router's passes over it cheap. Afterwards the wires go back to their
-# nets. The new wires must stay within the margin, and the router must end
-# with no violation and no open net. With route 0 nothing is routed, so
-# that the checks are seen to fail.
+# pins' bounding boxes) are copied as special wires, with their M2 and M3
+# line ends grown, which the router routes around; the rest of the die is
+# left empty, which keeps the router's passes over it cheap. Afterwards
+# the wires go back to their nets. The new wires must stay within the
+# margin, and no net may be left open. The router's own markers are
+# counted against the grown shapes, not the real ones, so they do not fail
+# the route: the router's check of the routed nets in a session of its
+# own (eco_check.tcl) judges the real wiring. With route 0 nothing is
+# routed, so that the checks are seen to fail.
 proc route_changed_nets {names margin report route} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  if {$dbu != 1000} {
+    error "the line-end growth is in nm and needs 1000 database units a micron, not $dbu"
+  }
   set reach [expr {round($margin * $dbu)}]
   set region {}
   foreach name $names {
@@ -110,6 +209,7 @@ proc route_changed_nets {names margin report route} {
   step "Holding the other nets"
   set held {}
   set copied 0
+  set ::grown_ends 0
   set shapes 0
   set routed [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
   foreach net [$block getNets] {
@@ -130,7 +230,7 @@ proc route_changed_nets {names margin report route} {
     $net setSpecial
     lappend held [list $net $wire]
   }
-  puts "Held nets: [llength $held], $copied of them as $shapes special shapes"
+  puts "Held nets: [llength $held], $copied of them as $shapes special shapes, with $::grown_ends line ends grown"
 
   # Route the changed nets
   file delete $report
@@ -170,13 +270,13 @@ proc route_changed_nets {names margin report route} {
       lappend problems "$name leaves its region"
     }
   }
-  puts "Router violations: $violations"
+  puts "Router markers against the held shapes, grown line ends included: $violations"
   foreach problem [lrange $problems 0 19] {
     puts "  $problem"
   }
   set open [expr {![design_is_routed -verbose]}]
-  if {$violations > 0 || [llength $problems] > 0 || $open} {
-    error "the route of the changed nets left $violations violations, [llength $problems] nets without a wire or outside their region, and [expr {$open ? "some" : "no"}] open nets"
+  if {[llength $problems] > 0 || $open} {
+    error "the route of the changed nets left [llength $problems] nets without a wire or outside their region, and [expr {$open ? "some" : "no"}] open nets"
   }
   return $violations
 }
