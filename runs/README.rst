@@ -35,6 +35,7 @@ run    commit      stage reached    WNS ps    TNS ns    hold ps   overflow  DRC 
 23     7a8d217     GDS              +1        0         -2        0         0        18,530        r23_routed.rst
 24     3ecfe4a     shift repair     n/a       n/a       +10.0     0         0        n/a           r24_shift_hold.rst
 25     f4fdf6c     sign-off FAIL    +1        0         +2        0         6        n/a           r25_signoff_routing.rst
+26     172369f     ECO check, FAIL  n/a       n/a       n/a       0         1        n/a           r26_check_rounds.rst
 =====  ==========  ===============  ========  ========  ========  ========  =======  ============  ===============================
 
 A commit with ``+`` ran on that commit's tree with uncommitted edits, which
@@ -93,7 +94,9 @@ figure is shift mode's at FF after ``12_eco_shift``, before the route of
 its buffers, and its DRC figure is the router's count. Run 25 ran
 ``make signoff`` on run 24's build folder at ``f4fdf6c``, whose flow
 inputs are the same, and redid no stage; its figures are sign-off's, and
-its DRC figure counts the routing check's corner spacing violations.
+its DRC figure counts the routing check's corner spacing violations. Run 26
+ran ``make final`` on ``172369f`` over run 24's build folder and stopped
+in ``12_eco``; its DRC figure is the router's check's last marker.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``); it was

@@ -104,5 +104,5 @@ threads. It found the six places of sign-off's routing check and failed::
      Corner Spacing on M5: ring_in[75], ring_in[76] at 0.1680 72.0430 0.1920 72.0720
    Error: eco_check.tcl, 130 the router's check found 6 markers on the routed nets in round 1
 
-Run 26, the post-route stages again with this check, is recorded below
-once it has run.
+Run 26, the post-route stages again with this check, is recorded in
+`r26_check_rounds.rst <r26_check_rounds.rst>`__.
