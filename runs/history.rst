@@ -214,6 +214,16 @@ check on the routed nets, with every net regular, in a session of its
 own, routes the nets of its markers again in another, and fails on any
 marker left after three rounds.
 
+Run 26 (`Run 26: rounds of check and route again that did not converge,
+and the grown line ends <r26_check_rounds.rst>`__) ran that stage: the
+checks found 6, 5, 4 and 1 markers, and the stage failed on the last. Each
+route again held the other nets the same way and left new corner spacing
+violations; eight rounds in a trial went on to 10 markers. The route now
+grows the held line ends on M2 and M3 (1 nm on each side, 16 nm along),
+so that the router's minimum spacing to them gives the 20 nm corner
+spacing; in a trial the check then found only one marker, between two
+port wires on M5, which one route again cleared.
+
 Leakage record
 --------------
 
