@@ -7,9 +7,11 @@ Release 1.1 (in progress)
 Release 1.1 keeps the RTL, the testbench, the outline and the limits of
 release 1.0, and rebuilds the clock and scan enable distribution so that
 the block can be handed to the tile without a comment on its clock tree or
-its electrical margins. It is not yet declared: no clean ``make signoff``
-of its flow has run yet, and the figures below name the run that made
-them.
+its electrical margins. It is not yet declared. Run 27 signed off
+``c5c85ab`` (SIGNOFF PASS in both signoff runs) over a build folder whose
+stages up to ``12_eco_shift`` had the same inputs; a ``make signoff`` from
+an empty build folder has not run. The figures below name the run that
+made them.
 
 What changed
 ~~~~~~~~~~~~
@@ -37,6 +39,12 @@ What changed
   hold stays below zero at SS or FF, and so do the post-route timing and
   the leakage record. Every earlier hold repair reads ``biu_func.sdc``
   alone.
+- The route of the changed nets after the post-route repair holds every
+  other net, and grows the held line ends on M2 and M3 so that the
+  router's minimum spacing to them gives the 20 nm corner-to-corner
+  spacing. The router's own check of the routed nets then runs in a
+  session of its own, routes the nets of its markers again, and fails the
+  stage on any marker left after three rounds.
 
 Figures
 ~~~~~~~

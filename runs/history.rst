@@ -224,6 +224,14 @@ so that the router's minimum spacing to them gives the 20 nm corner
 spacing; in a trial the check then found only one marker, between two
 port wires on M5, which one route again cleared.
 
+Run 27 (`Run 27: release 1.1 sign-off with the grown line ends
+<r27_release_1_1.rst>`__) built ``c5c85ab`` in a fresh clone over the same
+build folder and ran ``make signoff`` with the record and the release bars:
+SIGNOFF PASS in both signoff runs, with the lock compared, routing and DRC
+clean, +1.1 ps setup and +1.8 ps hold over every mode and corner, and
+shift-mode hold in the flow's record +26.7 and +9.9 ps (SS, FF) on the
+recovered database.
+
 Leakage record
 --------------
 
